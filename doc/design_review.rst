@@ -1,0 +1,54 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it and worked from the requirements and the plan alone, by hand calculation from the kit's Liberty and LEF. Each finding below was shown with a failing case, and the plan was corrected before the RTL was written. The last column names the test or run that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Four lanes, back-to-back VGA frames: two border slots a line and an input stall through a two-line drain give 8 x 482 x 642 / (480 x 640) = 8.058 cycles a pixel (14.58 Mpixel/s) against 8 (14.69).
+     - high
+     - The line-end windows are issued in the next line's first two slots, and a frame's last two lines during the next frame's first two lines, masked by valid bits. The drain also runs on its own when no next frame comes.
+     - bench run ``test=workload`` (asserts S cycles a pixel over back-to-back frames and compares every border window with the model), ``test=borders``
+   * - R2
+     - Settings changed after frame N's last pixel reach windows of frame N still in the lanes; a weight table written in several writes is used half written by a frame that starts between them.
+     - medium
+     - A commit bit. The frame group is copied at the frame's first pixel and the window group at its first window, after the pipeline holds no window of the previous frame. Writes to settings while the commit is pending get SLVERR.
+     - bench run ``test=settings``
+   * - R3
+     - Shift-group gates at the west end put a 2 mm detour into every core clock path, leaving 0.2 to 0.8 ns of the 4.46 ns pixel output budget.
+     - medium
+     - The phase counter, group gates and core reset synchronizer sit beside the ``clk`` pin; the ``reg_clk`` tree gets a root delay to match ``clk`` at the register file.
+     - first full pass: insertion delay per clock, skew per shift group, out_ and register-to-core paths in every mode (open)
+   * - R4
+     - With 9,000 scan flops a 25.5% group limit allows 2,295 flops in one group, 45 more than a quarter.
+     - high
+     - No group holds more than ceil(N/4) of the N scan flops of the scan-inserted netlist; scan insertion sets the group of each flop and clones clock gates where needed.
+     - scan balance script on the scan-inserted netlist, with a deliberately unbalanced input (open)
+   * - R5
+     - Five 3x3 solvers, twenty multipliers and a window copy in each lane add up to 55,000 to 65,000 cells against 32,000 planned.
+     - medium
+     - Per-unit cell budgets, one lane synthesized first, time-shared solver multipliers and operands narrowed by the model; LANES set to come nearest 32,000 placed cells, and the planned size corrected if still off.
+     - first synthesis, cells per unit in the runs record
+   * - R6
+     - A two-cycle weight step makes a window take 2 x (2 + 14) + 1 = 33 cycles, so four lanes fall below one pixel every 8 cycles.
+     - medium
+     - A fixed lane cycle table with a one-cycle weight step; normalization by a per-window amplitude exponent instead of a divide.
+     - assertion in ``krems_fit_lane``, exercised by ``test=workload``
+   * - R7
+     - Every line-bank write is a half-word write, but March C- writes whole words; a macro that ignores the bit mask corrupts half of all pixels and still passes.
+     - medium
+     - Two mask elements after March C- write the complement with one half enabled and read the whole word.
+     - fault entry with a wrapper that ignores the bit mask, which must fail ``test=mbist``
+   * - R8
+     - A two-flop release of ``trst_n`` loses the first two TCK edges of a tester's TMS sequence, so the IR keeps IDCODE and scan mode is never entered.
+     - medium
+     - The TAP controller and IR are reset by ``trst_n`` directly; TMS must be high while ``trst_n`` rises.
+     - bench run ``test=tap_reset``

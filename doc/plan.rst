@@ -1,0 +1,277 @@
+Krems-FPF plan
+==============
+
+Krems-FPF is the flying-pixel and mixed-edge classifier of a VGA time-of-flight depth processor. It is one flat block in IHP SG13G2 (level and top module ``krems_fpf``) clocked at 117.5 MHz, with twelve RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs as line banks. The ports and registers are specified in the interface page; this page specifies the arithmetic, the pipeline, the clocks, the floorplan and the main sizes.
+
+Pixel arithmetic
+----------------
+
+Every quantity below is an integer. ``>>`` is a shift towards minus infinity, ``//`` a division of non-negative integers rounded down, ``bitlen(x)`` the number of bits of a non-negative integer (0 for 0), ``clamp(x, lo, hi)`` a limit to the range, and ``sign(x)`` is -1 for negative x and 1 otherwise.
+
+Residual
+~~~~~~~~
+
+For each input pixel with depth D and wrapped phases P1 and P2, using the frame's PHASE_SCALE1 and PHASE_SCALE2 (K1, K2):
+
+- predicted phase ``p_k = ((D * K_k) >> 12) mod 4096``
+- wrapped error ``e_k = (P_k - p_k) mod 4096``, then ``e_k - 4096`` where ``e_k >= 2048``
+- residual ``Q = |e_1| + |e_2|``, 0 to 4096
+
+The line banks store depth, amplitude and Q of every pixel.
+
+Window
+~~~~~~
+
+The window of the pixel at line y and column x of a frame holds the 25 pixels at offsets ``(dx, dy)``, dx and dy from -2 to 2, where dx counts columns to the right and dy lines downwards. Its centre is ``(0, 0)``. Pixel i of the window has depth D_i, amplitude A_i, residual Q_i and a valid bit V_i. V_i is 1 exactly when the position lies inside the frame and ``A_i >= AMP_MIN``. Positions outside the frame have no data and are never read for the result.
+
+With the centre depth ``Dc``, amplitude ``Ac`` and these per-window values:
+
+- relative depth ``d_i = clamp(D_i - Dc, -2048, 2047)``
+- amplitude exponent ``p = bitlen(Ac)``, 0 to 12
+- normalization of a magnitude m in quarter units: ``norm(m) = (m << p) >> NORM_SHIFT``
+- ``nvalid``, the number of valid pixels among the 24 neighbours (the centre excluded)
+
+Plane solve
+~~~~~~~~~~~
+
+A solve takes a weight ``w_i`` for each window pixel, with ``w_centre = 0``, and returns a plane ``(a, b, c)`` in quarter depth units relative to Dc, or "singular". Its sums run over the 25 pixels:
+
+- ``S0 = sum w``, ``Sx = sum w dx``, ``Sy = sum w dy``
+- ``Sxx = sum w dx^2``, ``Syy = sum w dy^2``, ``Sxy = sum w dx dy``
+- ``Sz = sum w d``, ``Sxz = sum w dx d``, ``Syz = sum w dy d``
+
+Cofactors and determinant:
+
+- ``C11 = Syy S0 - Sy Sy``, ``C12 = Sx Sy - Sxy S0``, ``C13 = Sxy Sy - Syy Sx``
+- ``C22 = Sxx S0 - Sx Sx``, ``C23 = Sxy Sx - Sxx Sy``, ``C33 = Sxx Syy - Sxy Sxy``
+- ``det = Sxx C11 + Sxy C12 + Sx C13``
+
+The plane is singular when ``det = 0`` (det is never negative). Otherwise:
+
+- numerators ``NA = C11 Sxz + C12 Syz + C13 Sz``, ``NB = C12 Sxz + C22 Syz + C23 Sz``, ``NC = C13 Sxz + C23 Syz + C33 Sz``
+- ``e = max(0, bitlen(det) - 14)`` and ``dn = det >> e``
+- ``q(N) = sign(N) * min(((|N| >> e) << 2) // dn, 8191)``
+- ``a = q(NA)``, ``b = q(NB)``, ``c = q(NC)``
+
+With weights of at most 15, S0 is at most 360, every cofactor fits in 21 signed bits, det in 28 bits and each numerator in 44 signed bits. Truncating det to 14 significant bits keeps the relative error of each coefficient below 2^-13, which is well inside a quarter unit over the clamped range.
+
+Screen
+~~~~~~
+
+The screen solves with ``w_i = V_i`` (the centre excluded) and gives the start plane ``(a0, b0, c0)``. The window is a candidate when ``norm(|a0| + |b0|) > GRAD_THRESH`` or ``norm(|c0|) > EDGE_THRESH``.
+
+Reweighted passes
+~~~~~~~~~~~~~~~~~
+
+A candidate's lane runs two passes. Pass k uses the plane of the step before it (the start plane for pass 1, the plane of pass 1 for pass 2):
+
+- plane residual ``r_i = 4 d_i - (a dx_i + b dy_i + c)``
+- weight index ``k_i = min(15, norm(|r_i|) + (Q_i >> RES_SHIFT))``
+- weight ``w_i = WEIGHT[k_i]`` where ``V_i = 1`` and i is not the centre, else 0
+
+and solves with these weights, giving ``(a1, b1, c1)`` and then ``(a2, b2, c2)``.
+
+Class and output
+~~~~~~~~~~~~~~~~
+
+The first rule that matches decides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - class
+     - output depth
+   * - ``V_centre = 0``, or ``nvalid < MIN_VALID``, or the start plane is singular
+     - 3
+     - Dc
+   * - not a candidate
+     - 0
+     - Dc
+   * - plane 1 or plane 2 is singular
+     - 3
+     - Dc
+   * - ``t = norm(|c2|) <= EDGE_THRESH``
+     - 0
+     - Dc
+   * - ``t <= FLY_THRESH``
+     - 1
+     - Dc
+   * - otherwise
+     - 2
+     - ``clamp(Dc + ((c2 + 2) >> 2), 0, 16383)``
+
+The output amplitude is always Ac.
+
+Pipeline
+--------
+
+The block works in slots of S = ceil(32 / LANES) core cycles. One input pixel is accepted and one window issued per slot. The pixel at line L, column C of a frame issues the window centred at line L - 2, column C - 2 when C >= 2, and the window at line L - 3, column W - 2 + C (the end of the line before) when C < 2, where W is FRAME_WIDTH. Pixels of the first two lines, and the first two of the third, issue nothing of their own frame: those slots belong to the drain of the previous frame. After the last pixel of a frame, the drain issues the remaining 2W + 2 windows, one each slot, and pixels of the next frame are accepted in the same slots. Back-to-back frames therefore run at exactly S cycles a pixel.
+
+Slot k's window goes to lane k mod LANES, so a lane gets a new window every LANES slots (33, 32, 35 and 36 cycles for 3 to 6 lanes). Each lane keeps to a fixed cycle table, counted from the cycle in which column 0 of its window arrives on the column bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - lane work
+   * - 0 to 4
+     - columns 0 to 4 arrive and are kept for pass 2; amplitude exponent taken once
+   * - 1 to 15
+     - pass 1: weights of column j in cycle j + 1, sums, solve; plane 1 ready at cycle 15
+   * - 16 to 30
+     - pass 2: weights from cycle 16, plane 2 ready at cycle 30
+   * - 31
+     - centre test, result to the egress
+
+The loop from a column's weights to the updated plane is 14 cycles; the weight step is one cycle because the amplitude normalization is a shift by a per-window exponent, never a divide. A lane asserts that every result leaves within 32 cycles of its first column.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - work
+   * - ingress
+     - ``krems_ingress``
+     - input handshake with a two-entry buffer, slot pacing, column and line counters, marker checks, frame-group shadow
+   * - residual
+     - ``krems_residual``
+     - phase residual Q of each pixel
+   * - line banks
+     - ``krems_line_banks``, ``krems_sram_512x32`` (12)
+     - three planes (depth, amplitude, residual) of four lines, one pixel in each 16-bit half of a word, read before write at every column
+   * - window
+     - ``krems_window``
+     - 5x5 window of the three planes with a valid bit per pixel, line-end and drain windows, window-group shadow
+   * - screen
+     - ``krems_screen``
+     - start plane and candidate flag, then the window to its lane over the column bus, five columns in five cycles
+   * - fit lane
+     - ``krems_fit_lane`` (LANES)
+     - two reweighted passes and the centre test; clock-gated while it holds no candidate
+   * - plane solve
+     - ``krems_plane_solve``
+     - the 3x3 solve, shared in structure by the screen and the lanes
+   * - egress
+     - ``krems_egress``
+     - results in slot order, output buffer with credits back to the slot engine
+   * - register port
+     - ``krems_regfile``
+     - AXI4-Lite slave, settings, commit bit, status
+   * - TAP
+     - ``krems_tap``
+     - IEEE 1149.1 controller and instruction register
+   * - memory BIST
+     - ``krems_mbist``, ``krems_sram_bist_check`` (12)
+     - March C- and the two mask elements, comparison inside each SRAM wrapper
+   * - clocking
+     - ``krems_clocking``
+     - shift phase counter, four shift-group clock gates, register-port test clock mux, reset synchronizers
+
+Only the wrappers ``krems_clock_gate``, ``krems_clock_mux``, ``krems_sync``, ``krems_reset_sync`` and ``krems_sram_512x32`` instantiate kit cells or the SRAM macro.
+
+The frame geometry is a setting (FRAME_WIDTH up to 640, FRAME_HEIGHT up to 1023) rather than a constant. A line of 640 pixels uses 320 of the 512 words of a bank. The same logic serves cropped sensor windows, and the testbench runs complete frames of a few hundred pixels instead of 307,200.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - note
+   * - ``clk``
+     - port ``clk``
+     - 8.51 ns
+     - core
+   * - ``reg_clk``
+     - port ``reg_clk``
+     - 17.02 ns
+     - divided from ``clk`` outside the block, rising edges aligned with every second ``clk`` rising edge at the pins, timed synchronously with ``clk``
+   * - ``tck``
+     - port ``tck``
+     - 50 ns
+     - asynchronous to both
+   * - ``shift_clk0`` to ``shift_clk3``
+     - output of shift-group gate g
+     - 34.04 ns
+     - shift mode only, rising at core edge 4n + g
+
+Every flop of the core sits below one of four shift-group clock gates, which stand beside the ``clk`` pin together with the phase counter and the core reset synchronizer, so the core tree starts at the centre of the block. In functional mode all four gates are open. In shift, gate g opens only on core cycles 4n + g, so at most a quarter of the scan flops switch on any edge. In capture all four open on one common edge. The register-port flops take the group-0 clock through ``krems_clock_mux`` while the test mode is on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test mode
+     - ``scan_en``
+     - clocks at the flops
+   * - func
+     - 0
+     - 0
+     - ``clk``, ``reg_clk``, ``tck``
+   * - shift
+     - 1
+     - 1
+     - ``shift_clk0`` to ``shift_clk3``, ``tck`` at the TAP
+   * - capture
+     - 1
+     - free
+     - ``clk`` through all four group gates
+   * - mbist
+     - 0, MBIST selected
+     - 0
+     - ``clk`` at the BIST engine and the SRAMs, ``tck``
+
+Test mode and the MBIST select come from the TAP instruction register and change only while the core is held in reset. Uncertainty is 0.25 ns for setup on ``clk`` and the shift clocks, 0.5 ns on ``reg_clk`` and ``tck``, and 50 ps for hold on all. Every timing exception is written in the mode's SDC with its reason.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside
+     - left inside the block
+   * - pixel input to first flop
+     - 3.4 ns
+     - 8.51 - 3.4 - 0.25 = 4.86 ns
+   * - last flop to pixel output
+     - 3.8 ns
+     - 8.51 - 3.8 - 0.25 = 4.46 ns, clock latency included
+   * - AXI4-Lite input or output
+     - 8.5 ns
+     - 17.02 - 8.5 - 0.5 = 8.02 ns
+   * - scan and TAP pins
+     - 40% of the period
+     - 60% less uncertainty
+
+Port budgets count from the mean clock arrival at the registers, so the clock tree's insertion delay is part of the budget inside the block. A core tree rooted at the centre keeps the longest insertion near 1.8 mm of wire.
+
+Throughput
+~~~~~~~~~~
+
+A lane needs 32 cycles a window and gets one every LANES slots, so S = ceil(32 / LANES). Four lanes give S = 8, 14.69 Mpixel/s at 117.5 MHz; three lanes give S = 11, 10.68 Mpixel/s. VGA at 30 frames/s with blanking needs about 10.5 Mpixel/s, so three lanes are the least that meets the requirement.
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle with its long edges on the neighbours, the phase-unwrap engine to the south and the depth output formatter to the north. Its size comes from the first synthesis:
+
+    core area = (standard-cell area + 12 x 79,720 um2) / 0.52
+
+An estimate of 0.75 mm2 of cells gives 3.28 mm2, a core of about 3,620 x 905 um. The twelve SRAMs stand in two rows of six along the long edges: the south row mirrored with its pins up, the north row unmirrored with its pins down, both facing a central channel of about 520 um. A row of six is 2,500 um long, and each row is split 3 + 3 by a 200 um corridor at the centre, where the pixel pins, ``clk`` and ``rst_n`` enter from the south and the output pins leave to the north. Ingress, residual, line-bank control, window, screen and egress sit in the middle of the channel, so the farthest line-bank read travels about 1.6 mm, flop to flop in a full cycle. The lanes sit on both sides of the centre. The register port, the TAP and the BIST engine sit at the west end behind their pins.
+
+Signals use Metal1 to Metal5, with no signal over an SRAM, so Metal5 over the macros is left to the grid. The grid has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps. TopMetal2 belongs to the chip. VDD and VSS each enter at five points on TopMetal1, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die width near mid-height, where the chip's TopMetal2 straps cross.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 2% per rail at 1.25 times the power of each workload, which is 1.6% (19.2 mV at 1.2 V) at the simulated power. Both the sustained workload on an edge-dense scene and shift with random chain data are signed off. The block is one level, so the whole limit is its own.

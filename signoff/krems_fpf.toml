@@ -1,0 +1,38 @@
+include = "signoff/krems_fpf.limits.toml"
+name = "krems_fpf-$variant"
+design = "design.json"
+patience = 4
+
+[vars]
+variant = "func"
+
+[files]
+synth = "build/krems_fpf/synth.v"
+odb = "build/krems_fpf/final.odb"
+gds = "build/krems_fpf/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# scan ports stand in the rtl with outputs tied low and are stitched at scan insertion
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the rtl ties scan_out low"
