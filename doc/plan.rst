@@ -53,7 +53,7 @@ The plane is singular when ``det = 0`` (det is never negative). Otherwise:
 - ``q(N) = sign(N) * min(((|N| >> e) << 2) // dn, 8191)``
 - ``a = q(NA)``, ``b = q(NB)``, ``c = q(NC)``
 
-With weights of at most 15, S0 is at most 360, every cofactor fits in 21 signed bits, det in 28 bits and each numerator in 44 signed bits. Truncating det to 14 significant bits keeps the relative error of each coefficient below 2^-13, which is well inside a quarter unit over the clamped range.
+With weights of at most 15, S0 is at most 360, every cofactor fits in 21 signed bits, det in 28 bits and each numerator in 44 signed bits. The quotient is rounded towards zero, which costs up to one quarter unit, and truncating det to 14 significant bits can add about one more near the saturation limit of 8191.
 
 Screen
 ~~~~~~
