@@ -245,14 +245,15 @@ The register port is an AXI4-Lite slave with 12-bit byte addresses and 32-bit da
 
 The registers of the groups frame and window are settings. The pixel path never reads them directly. It works on shadow copies, which change only at frame boundaries:
 
-1. Software writes any settings and then writes 1 to CTRL.COMMIT. COMMIT reads 1 from that write until the copy is complete.
-2. When the first pixel of a frame (counter position 0, 0) is accepted and COMMIT is 1, the frame group is copied into the ingress shadow at once.
-3. The window group, and the frame geometry for the window unit, are copied when that frame's first window is issued. Before issuing it, the window unit waits until the drain of the previous frame is complete and no window of the previous frame is left in the lanes or the egress. This costs at most LANES slots, and only in a frame that follows a commit.
-4. COMMIT then returns to 0.
+1. Software writes any settings and then writes 1 to CTRL.COMMIT. COMMIT reads 1 from that write until the settings are captured.
+2. When the first pixel of a frame (counter position 0, 0) is accepted and COMMIT is 1, every setting is captured at once. The frame group goes into the ingress shadow, and the window group and the geometry into a pending copy. COMMIT returns to 0 within two ``reg_clk`` cycles.
+3. The window unit applies the pending copy when that frame's first window is issued. Before issuing it, the window unit waits until the drain of the previous frame is complete and no window of the previous frame is left in the screen, the lanes or the egress. With ``out_ready`` high this costs ceil((screen latency + 32 + egress latency) / S) slots at most, once in a frame that follows a commit. Under output backpressure the wait lasts as long as the backpressure.
 
-Settings committed before the first pixel of frame F is accepted therefore apply to all of frame F and to nothing earlier. A commit written after that pixel applies from frame F+1. The window-group copy takes the register contents at the moment of the copy.
+Settings committed before the first pixel of frame F is accepted therefore apply to all of frame F and to nothing earlier. A commit written after that pixel applies from frame F+1.
 
-The first frame after a core reset always loads all settings in this way, whether COMMIT is set or not, so that a core reset never leaves the pixel path on its reset values.
+A frame whose FRAME_WIDTH or FRAME_HEIGHT differs from that of the frame before it is accepted only after the previous frame's drain is complete, because a narrower line would overwrite line-bank words that the drain has not read yet. ``in_ready`` stays low until then.
+
+The first frame after a core reset always captures all settings in this way, whether COMMIT is set or not, so that a core reset never leaves the pixel path on its reset values.
 
 Responses
 ~~~~~~~~~
@@ -302,7 +303,7 @@ Requests that meet:
 
 - A write and a read of the same register taken in the same cycle: the read returns the value from before the write.
 - A STATUS event and a write 1 to clear the same bit in the same cycle: the bit stays set.
-- A commit write and the first pixel of a frame in the same ``reg_clk`` cycle: the frame does not take the commit; the next one does.
+- A commit write and the first pixel of a frame in the same ``reg_clk`` cycle: the frame does not take the commit, COMMIT reads 1 afterwards, and the next frame takes it. The write wins over the clear of step 2.
 
 Resets
 ------
@@ -315,7 +316,7 @@ Resets
    * - ``rst_n`` alone
      - The pixel path is flushed: counters, input and output buffers, line-bank control, window, lanes and egress return to idle, ``in_ready`` and ``out_valid`` go low, and pixels in flight are lost. STATUS clears. Registers keep their values; a pending COMMIT is cleared, and the first frame after the reset loads all settings. The memory BIST status clears.
    * - ``reg_rst_n`` alone
-     - All registers return to their reset values, including CTRL.COMMIT. AXI ready and valid outputs go low. The pixel path continues on its shadow copies; a window-group copy that is still due takes the register values at that moment, so after this reset it takes the reset values.
+     - All registers return to their reset values, including CTRL.COMMIT. AXI ready and valid outputs go low. The pixel path continues on its shadow and pending copies.
    * - ``trst_n`` alone
      - The TAP goes to Test-Logic-Reset and the instruction register to IDCODE. Scan and BIST selects fall, so ``trst_n`` must be applied only while ``rst_n`` is low.
 
@@ -357,10 +358,10 @@ Scan
 
 With SCAN_MODE held in the instruction register, every flop except the TAP's own and the shift phase counter is part of one of sixteen scan chains (``scan_in[k]`` to ``scan_out[k]``), four for each of four shift groups. The chain definitions are a hand-off file written at scan insertion. Protocol:
 
-1. Hold ``rst_n`` low; load SCAN_MODE. The core reset synchronizer is bypassed while the test mode is on, so ``rst_n`` acts directly.
-2. Release ``rst_n``, raise ``scan_en``. Chain group g shifts on core cycles 4n + g only, so each chain shifts once every four core cycles, one quarter of the flops on any edge.
+1. Hold ``rst_n`` and ``reg_rst_n`` low; load SCAN_MODE. Both reset synchronizers are bypassed while the test mode is on, so the resets act directly on the flops.
+2. Release both resets, raise ``scan_en``. Chain group g shifts on core cycles 4n + g only, so each chain shifts once every four core cycles, one quarter of the flops on any edge.
 3. For capture, lower ``scan_en``; all groups take one common core edge.
-4. To leave, hold ``rst_n`` low, load IDCODE or BYPASS, and release ``rst_n``. The register port then runs on ``reg_clk`` again.
+4. To leave, hold ``rst_n`` and ``reg_rst_n`` low, load IDCODE or BYPASS, and release both. The register port then runs on ``reg_clk`` again from its reset values, so no scanned value survives in a register or an AXI response.
 
 While the test mode is on, the register-port flops are clocked by the group-0 clock instead of ``reg_clk``.
 

@@ -249,9 +249,12 @@ Timing budgets
    * - AXI4-Lite input or output
      - 8.5 ns
      - 17.02 - 8.5 - 0.5 = 8.02 ns
-   * - scan and TAP pins
+   * - scan pins, ``tms``, ``tdi``
      - 40% of the period
-     - 60% less uncertainty
+     - 60% of the period less uncertainty
+   * - ``tdo``, launched on the falling edge of ``tck``
+     - 20 ns
+     - 50 - 25 - 20 - 0.5 = 4.5 ns
 
 Port budgets count from the mean clock arrival at the registers, so the clock tree's insertion delay is part of the budget inside the block. A core tree rooted at the centre keeps the longest insertion near 1.8 mm of wire.
 
@@ -267,7 +270,7 @@ The outline is a 4:1 rectangle with its long edges on the neighbours, the phase-
 
     core area = (standard-cell area + 12 x 79,720 um2) / 0.52
 
-An estimate of 0.75 mm2 of cells gives 3.28 mm2, a core of about 3,620 x 905 um. The twelve SRAMs stand in two rows of six along the long edges: the south row mirrored with its pins up, the north row unmirrored with its pins down, both facing a central channel of about 520 um. A row of six is 2,500 um long, and each row is split 3 + 3 by a 200 um corridor at the centre, where the pixel pins, ``clk`` and ``rst_n`` enter from the south and the output pins leave to the north. Ingress, residual, line-bank control, window, screen and egress sit in the middle of the channel, so the farthest line-bank read travels about 1.6 mm, flop to flop in a full cycle. The lanes sit on both sides of the centre. The register port, the TAP and the BIST engine sit at the west end behind their pins.
+An estimate of 0.75 mm2 of cells gives 3.28 mm2, a core of about 3,620 x 905 um. The twelve SRAMs stand in two rows of six along the long edges: the south row mirrored with its pins up, the north row unmirrored with its pins down, both facing a central channel of about 520 um. A row of six is 2,500 um long, and each row is split 3 + 3 by a 200 um corridor at the centre, where the pixel pins, ``clk`` and ``rst_n`` enter from the south and the output pins leave to the north. Ingress, residual, line-bank control, window, screen and egress sit in the middle of the channel, so the farthest line-bank read travels about 1.6 mm, from the data flops beside each SRAM to the window in a full cycle. The SRAM's own access (6.4 to 6.7 ns at the slow corner) ends in those flops, which leave no time for wire. The lanes sit on both sides of the centre. The register port, the TAP and the BIST engine sit at the west end behind their pins.
 
 Signals use Metal1 to Metal5, with no signal over an SRAM, so Metal5 over the macros is left to the grid. The grid has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps. TopMetal2 belongs to the chip. VDD and VSS each enter at five points on TopMetal1, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die width near mid-height, where the chip's TopMetal2 straps cross.
 
