@@ -52,3 +52,63 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - medium
      - The TAP controller and IR are reset by ``trst_n`` directly; TMS must be high while ``trst_n`` rises.
      - bench run ``test=tap_reset``
+
+Review of the detailed plan
+---------------------------
+
+The detailed plan (pixel arithmetic, programmable frame geometry, settings capture, the column bus from the screen) was reviewed in the same way before its RTL was integrated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Frame F at W = 640, frame F+1 committed at W = 320, back to back: line 1 of F+1 overwrites the bank of line H-3 of F at slot 320 + x, 320 slots before the drain reads it, so windows (H-1, 0) to (H-1, 321) of F use pixels of F+1.
+     - high
+     - A frame whose geometry differs from the previous one is accepted only after the previous drain is complete.
+     - bench run ``test=settings`` (geometry changes between frames)
+   * - P2
+     - After a core reset COMMIT is 0, so a setting written during the first frame reaches the window unit's copy 642 slots after the ingress copied the old geometry; likewise a register-port reset between the two copies.
+     - high
+     - All settings are captured at the frame's first pixel into the ingress shadow and a pending copy, which the window unit applies at the first window.
+     - bench runs ``test=core_reset`` and ``test=reg_reset``
+   * - P3
+     - The line-bank read starts at the SRAM clock: 8.51 - 0.25 - 6.69 x 1.05 = 1.24 ns remain, against about 0.84 ns of repeated wire for 1.6 mm plus select and setup.
+     - medium
+     - The wrapper registers the SRAM output beside the macro; the 1.6 mm run starts from those flops, and the BIST compares the registered word.
+     - placed timing in func and mbist
+   * - P4
+     - The register-port reset synchronizer is scanned and not bypassed, so random shift data resets about 300 register flops during shift.
+     - high
+     - Both reset synchronizers are bypassed in test mode.
+     - bench run ``test=shift``; chain flush on the final netlist (open)
+   * - P5
+     - The last window of a frame needs at least 47 cycles in the screen and a lane, more than the claimed LANES slots before a commit can be applied.
+     - low
+     - The bound is stated as ceil((screen latency + 32 + egress latency) / S) slots, unbounded under backpressure.
+     - interface page; ``test=workload`` measures S cycles a pixel with no commit
+   * - P6
+     - ``tdo`` leaves on the falling edge of ``tck``, so 4.5 ns remain inside, not 29.5 ns.
+     - low
+     - The budget table counts ``tdo`` from the falling edge.
+     - timing sign-off of ``tdo`` in every mode
+   * - P7
+     - Leaving scan with ``rst_n`` alone keeps scanned values in the register port, such as a set ``rvalid`` or an out-of-range FRAME_WIDTH.
+     - medium
+     - The scan exit holds both ``rst_n`` and ``reg_rst_n`` low.
+     - bench run ``test=shift``
+   * - P8
+     - Rounding towards zero and the 14-bit divisor give up to 0.999 of a quarter unit of error, not "well inside a quarter unit".
+     - low
+     - The accuracy note states the real bound. Outputs are unaffected, since model and RTL share the arithmetic.
+     - model tests
+   * - P9
+     - A write of COMMIT = 1 in the same cycle as the clear that follows a capture had two valid outcomes.
+     - low
+     - The write wins; COMMIT stays 1 and the next frame takes it.
+     - not tested yet
