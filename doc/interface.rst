@@ -247,11 +247,11 @@ The registers of the groups frame and window are settings. The pixel path never 
 
 1. Software writes any settings and then writes 1 to CTRL.COMMIT. COMMIT reads 1 from that write until the settings are captured.
 2. When the first pixel of a frame (counter position 0, 0) is accepted and COMMIT is 1, every setting is captured at once. The frame group goes into the ingress shadow, and the window group and the geometry into a pending copy. COMMIT returns to 0 within two ``reg_clk`` cycles.
-3. The window unit applies the pending copy when that frame's first window is issued. Before issuing it, the window unit waits until the drain of the previous frame is complete and no window of the previous frame is left in the screen, the lanes or the egress. With ``out_ready`` high this costs ceil((screen latency + 32 + egress latency) / S) slots at most, once in a frame that follows a commit. Under output backpressure the wait lasts as long as the backpressure.
+3. The window unit applies the pending copy when that frame's first window is issued. Before issuing it, the window unit waits until the drain of the previous frame is complete and no window of the previous frame is left in the screen, the lanes or the egress. With ``out_ready`` high this costs at most ceil(64 / S) slots (8 with four lanes, 6 with three), once in a frame that follows a commit. Under output backpressure the wait lasts as long as the backpressure.
 
 Settings committed before the first pixel of frame F is accepted therefore apply to all of frame F and to nothing earlier. A commit written after that pixel applies from frame F+1.
 
-A frame whose FRAME_WIDTH or FRAME_HEIGHT differs from that of the frame before it is accepted only after the previous frame's drain is complete, because a narrower line would overwrite line-bank words that the drain has not read yet. ``in_ready`` stays low until then.
+A pixel of a frame narrower than the frame before it is held back while it would overwrite a line-bank column that the drain of the previous frame has not read yet, and the frame issues no window of its own before that drain is complete. Such a frame can therefore lose up to 2W + 2 slots of the previous frame's width W. Frames of equal width never wait.
 
 The first frame after a core reset always captures all settings in this way, whether COMMIT is set or not, so that a core reset never leaves the pixel path on its reset values.
 

@@ -1,0 +1,634 @@
+module krems_fit_lane #(
+  parameter int INDEX = 0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              bus_valid,
+  input  logic [2:0]        bus_lane,
+  input  logic [2:0]        bus_column,
+  input  logic [4:0]        bus_pixel_valid,
+  input  logic [4:0][11:0]  bus_depth,
+  input  logic [4:0][3:0]   bus_qres,
+  input  logic              bus_candidate,
+  input  logic [1:0]        bus_screen_class,
+  input  logic [13:0]       bus_a0,
+  input  logic [13:0]       bus_b0,
+  input  logic [13:0]       bus_c0,
+  input  logic [3:0]        bus_exponent,
+  input  logic [13:0]       bus_centre_depth,
+  input  logic [11:0]       bus_centre_amplitude,
+  input  logic [2:0]        bus_flags,
+  input  logic [4:0]        norm_shift,
+  input  logic [15:0]       edge_thresh,
+  input  logic [15:0]       fly_thresh,
+  input  logic [63:0]       weight_table,
+  output logic              result_valid,
+  output logic [1:0]        result_class,
+  output logic [13:0]       result_depth,
+  output logic [11:0]       result_amplitude,
+  output logic [2:0]        result_flags
+);
+
+  typedef struct packed {
+    logic [4:0]       valid;
+    logic [4:0][11:0] depth;
+    logic [4:0][3:0]  qres;
+  } column_t;
+
+  // window sequence
+  logic       hit;
+  logic       start;
+  logic       start_fit;
+  logic       busy;
+  logic [4:0] count;
+  logic       fit;
+  logic [1:0] screen_class;
+  logic [13:0] centre_depth;
+  logic [11:0] centre_amplitude;
+  logic [2:0]  flags;
+
+  assign hit = bus_valid && (bus_lane == 3'(INDEX));
+  assign start = hit && (bus_column == 3'd0);
+  assign start_fit = start && bus_candidate && (bus_screen_class == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      count <= '0;
+      fit <= 1'b0;
+      screen_class <= '0;
+    end else if (start) begin
+      busy <= 1'b1;
+      count <= 5'd1;
+      fit <= bus_candidate && (bus_screen_class == 2'd0);
+      screen_class <= bus_screen_class;
+    end else if (busy) begin
+      busy <= (count != 5'd31);
+      count <= count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      centre_depth <= bus_centre_depth;
+      centre_amplitude <= bus_centre_amplitude;
+      flags <= bus_flags;
+    end
+  end
+
+  // the fit datapath runs on its own clock, only for windows that need the passes
+  logic gate_enable;
+  logic clk_fit;
+
+  assign gate_enable = start ? start_fit : (busy && fit && (count <= 5'd30));
+
+  krems_clock_gate u_gate (
+    .clk_in      (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_fit)
+  );
+
+  // column store, rotated once more for the second pass
+  column_t store [0:4];
+  column_t bus_data;
+  logic    rotate;
+
+  assign bus_data = '{valid: bus_pixel_valid, depth: bus_depth, qres: bus_qres};
+  assign rotate = (count >= 5'd15) && (count <= 5'd19);
+
+  always_ff @(posedge clk_fit) begin
+    if (hit || rotate) begin
+      store[4] <= hit ? bus_data : store[0];
+      for (int index = 0; index < 4; index++) begin
+        store[index] <= store[index+1];
+      end
+    end
+  end
+
+  // per-window normalization
+  logic signed [5:0] shift_difference;
+  logic              left_next;
+  logic [4:0]        right_next;
+  logic [3:0]        left_shift_next;
+  logic [15:0]       low_mask_next;
+  logic [15:0]       high_mask_next;
+  logic              left;
+  logic [4:0]        right_shift;
+  logic [3:0]        left_shift;
+  logic [15:0]       low_mask;
+  logic [15:0]       high_mask;
+  logic [3:0]        exponent;
+
+  always_comb begin
+    shift_difference = $signed({1'b0, norm_shift}) - $signed({2'b00, bus_exponent});
+    left_next = shift_difference[5];
+    right_next = left_next ? 5'd0 : shift_difference[4:0];
+    left_shift_next = left_next ? 4'(-shift_difference) : 4'd0;
+    for (int index = 0; index < 16; index++) begin
+      low_mask_next[index] = (index < 32'(right_next));
+      high_mask_next[index] = (index >= 32'(right_next) + 4);
+    end
+  end
+
+  always_ff @(posedge clk_fit) begin
+    if (start) begin
+      left <= left_next;
+      right_shift <= right_next;
+      left_shift <= left_shift_next;
+      low_mask <= low_mask_next;
+      high_mask <= high_mask_next;
+      exponent <= bus_exponent;
+    end
+  end
+
+  // plane registers
+  logic signed [13:0] plane_a;
+  logic signed [13:0] plane_b;
+  logic signed [13:0] plane_c;
+  logic [12:0]        plane_c_magnitude;
+  logic               plane_c_negative;
+  logic               solve_valid;
+  logic [1:0]         solve_index;
+  logic signed [13:0] solve_value;
+  logic [12:0]        solve_magnitude;
+  logic               solve_negative;
+
+  always_ff @(posedge clk_fit) begin
+    if (start) begin
+      plane_a <= bus_a0;
+      plane_b <= bus_b0;
+      plane_c <= bus_c0;
+    end else if (solve_valid) begin
+      case (solve_index)
+        2'd0: begin
+          plane_c <= solve_value;
+          plane_c_magnitude <= solve_magnitude;
+          plane_c_negative <= solve_negative;
+        end
+        2'd1: plane_a <= solve_value;
+        default: plane_b <= solve_value;
+      endcase
+    end
+  end
+
+  // weights, one column a cycle
+  logic [4:0]       weight_column;
+  logic [4:0][3:0]  weight_next;
+  logic [4:0][3:0]  weight;
+  logic [4:0][11:0] weight_depth;
+  logic [4:0]       sum_column;
+
+  always_ff @(posedge clk_fit) begin
+    if (start || (count == 5'd15)) begin
+      weight_column <= 5'b00001;
+    end else begin
+      weight_column <= {weight_column[3:0], 1'b0};
+    end
+  end
+
+  for (genvar row = 0; row < 5; row++) begin : g_weight
+    localparam int DY = row - 2;
+
+    logic [4:0][17:0] residual_rows;
+    logic [17:0]      residual;
+    logic             negative;
+    logic [15:0]      magnitude;
+    logic [15:0]      right_value;
+    logic             right_saturated;
+    logic             right_carry;
+    logic [4:0]       right_norm;
+    logic [4:0]       left_base;
+    logic [19:0]      left_value;
+    logic [4:0]       left_norm;
+    logic [4:0]       norm;
+    logic [4:0]       index_sum;
+    logic [3:0]       index;
+    logic [17:0]      a_scaled;
+    logic [17:0]      b_scaled;
+    logic             centre;
+    logic             unused_bits;
+
+    // r = 4 d - a dx - b dy - c, with negated terms as inverted rows plus a carry row
+    always_comb begin
+      a_scaled = 18'(plane_a);
+      b_scaled = 18'(plane_b);
+      residual_rows[0] = 18'(signed'(store[4].depth[row])) << 2;
+      unique case (1'b1)
+        weight_column[0]: residual_rows[1] = a_scaled << 1;
+        weight_column[1]: residual_rows[1] = a_scaled;
+        weight_column[3]: residual_rows[1] = ~a_scaled;
+        weight_column[4]: residual_rows[1] = ~(a_scaled << 1);
+        default:          residual_rows[1] = '0;
+      endcase
+      if (DY == -2) begin
+        residual_rows[2] = b_scaled << 1;
+      end else if (DY == -1) begin
+        residual_rows[2] = b_scaled;
+      end else if (DY == 1) begin
+        residual_rows[2] = ~b_scaled;
+      end else if (DY == 2) begin
+        residual_rows[2] = ~(b_scaled << 1);
+      end else begin
+        residual_rows[2] = '0;
+      end
+      residual_rows[3] = ~18'(plane_c);
+      residual_rows[4] = 18'd1 + 18'(weight_column[3] | weight_column[4]) + ((DY > 0) ? 18'd1 : 18'd0);
+    end
+
+    krems_sum #(.ROWS(5), .WIDTH(18)) u_residual (
+      .rows  (residual_rows),
+      .total (residual)
+    );
+
+    // |r| is taken as the inverted value plus a carry that is applied after the shift
+    assign negative = residual[17];
+    assign magnitude = residual[15:0] ^ {16{negative}};
+
+    assign right_value = magnitude >> right_shift;
+    assign right_saturated = |(magnitude & high_mask);
+    assign right_carry = negative & (&(magnitude | ~low_mask));
+    assign right_norm = (right_saturated ? 5'd16 : {1'b0, right_value[3:0]}) + 5'(right_carry);
+
+    assign left_base = {1'b0, magnitude[3:0]} + 5'(negative);
+    assign left_value = 20'(left_base) << left_shift;
+    assign left_norm = ((|magnitude[15:4]) || (|left_value[19:4])) ? 5'd16 : {1'b0, left_value[3:0]};
+
+    assign norm = left ? left_norm : right_norm;
+    assign index_sum = (norm[4] ? 5'd15 : norm) + {1'b0, store[4].qres[row]};
+    assign index = index_sum[4] ? 4'd15 : index_sum[3:0];
+    assign centre = (DY == 0) && weight_column[2];
+    assign unused_bits = ^{residual[16], right_value[15:4]};
+    assign weight_next[row] = (store[4].valid[row] && !centre) ? weight_table[4*index+:4] : 4'd0;
+  end
+
+  always_ff @(posedge clk_fit) begin
+    weight <= weight_next;
+    weight_depth <= store[4].depth;
+    sum_column <= weight_column;
+  end
+
+  // window sums, accumulated one column a cycle
+  function automatic logic [21:0] scaled_term(input logic [21:0] value, input int factor);
+    logic [21:0] shifted;
+    int          size;
+    size = (factor < 0) ? -factor : factor;
+    if (size == 0) begin
+      shifted = '0;
+    end else if (size == 1) begin
+      shifted = value;
+    end else if (size == 2) begin
+      shifted = value << 1;
+    end else begin
+      shifted = value << 2;
+    end
+    return (factor < 0) ? ~shifted : shifted;
+  endfunction
+
+  function automatic int negative_count(input int column, input int power_x, input int power_y);
+    int total;
+    total = 0;
+    for (int row = 0; row < 5; row++) begin
+      if (((column - 2) ** power_x) * ((row - 2) ** power_y) < 0) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  logic       accumulate;
+  logic       first;
+  logic [8:0] sum_0;
+  logic signed [8:0]  sum_x;
+  logic signed [8:0]  sum_y;
+  logic [9:0]         sum_xx;
+  logic [9:0]         sum_yy;
+  logic signed [10:0] sum_xy;
+  logic signed [20:0] sum_z;
+  logic signed [20:0] sum_yz;
+  logic [20:0]        sum_z_weighted;
+  logic signed [20:0] sum_xz;
+
+  assign accumulate = ((count >= 5'd2) && (count <= 5'd6)) || ((count >= 5'd17) && (count <= 5'd21));
+  assign first = (count == 5'd2) || (count == 5'd17);
+
+  logic [6:0][21:0]  moment_rows [0:5];
+  logic [20:0]       z_total;
+  logic [20:0]       yz_total;
+  logic [20:0]       z_weighted_total;
+  logic              unused_weighted_carry;
+
+  // moments of the weights: 0 1, 1 x, 2 y, 3 xx, 4 yy, 5 xy
+  always_comb begin
+    for (int moment = 0; moment < 6; moment++) begin
+      moment_rows[moment] = '0;
+    end
+    moment_rows[0][5] = first ? 22'd0 : 22'(sum_0);
+    moment_rows[1][5] = first ? 22'd0 : 22'(sum_x);
+    moment_rows[2][5] = first ? 22'd0 : 22'(sum_y);
+    moment_rows[3][5] = first ? 22'd0 : 22'(sum_xx);
+    moment_rows[4][5] = first ? 22'd0 : 22'(sum_yy);
+    moment_rows[5][5] = first ? 22'd0 : 22'(sum_xy);
+    for (int row = 0; row < 5; row++) begin
+      moment_rows[0][row] = 22'(weight[row]);
+      moment_rows[2][row] = scaled_term(22'(weight[row]), row - 2);
+      moment_rows[4][row] = scaled_term(22'(weight[row]), (row - 2) * (row - 2));
+      for (int column = 0; column < 5; column++) begin
+        if (sum_column[column]) begin
+          moment_rows[1][row] = scaled_term(22'(weight[row]), column - 2);
+          moment_rows[3][row] = scaled_term(22'(weight[row]), (column - 2) * (column - 2));
+          moment_rows[5][row] = scaled_term(22'(weight[row]), (column - 2) * (row - 2));
+        end
+      end
+    end
+    moment_rows[2][6] = 22'(negative_count(2, 0, 1));
+    for (int column = 0; column < 5; column++) begin
+      if (sum_column[column]) begin
+        moment_rows[1][6] = 22'(negative_count(column, 1, 0));
+        moment_rows[5][6] = 22'(negative_count(column, 1, 1));
+      end
+    end
+  end
+
+  for (genvar moment = 0; moment < 6; moment++) begin : g_moment
+    localparam int BITS = (moment == 5) ? 11 : ((moment >= 3) ? 10 : 9);
+
+    logic [6:0][BITS-1:0] rows;
+    logic [BITS-1:0]      total;
+
+    for (genvar row = 0; row < 7; row++) begin : g_row
+      assign rows[row] = moment_rows[moment][row][BITS-1:0];
+    end
+
+    krems_sum #(.ROWS(7), .WIDTH(BITS)) u_moment (
+      .rows  (rows),
+      .total (total)
+    );
+  end
+
+  // depth sums from the bits of each weight; every row is a 12-bit field with an inverted sign bit,
+  // and the sign extensions and negations are folded into one constant row
+  function automatic logic [20:0] depth_bias(input bit weighted_y);
+    logic [20:0] bias;
+    bias = '0;
+    for (int row = 0; row < 5; row++) begin
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        if (!weighted_y) begin
+          bias = bias - (21'd1 << (11 + bit_index));
+        end else if (row != 2) begin
+          int shift;
+          shift = bit_index + ((row == 0 || row == 4) ? 1 : 0);
+          if (row < 2) begin
+            bias = bias + (21'd1 << (11 + shift)) - (21'd4095 << shift);
+          end else begin
+            bias = bias - (21'd1 << (11 + shift));
+          end
+        end
+      end
+    end
+    return bias;
+  endfunction
+
+  logic [11:0] depth_field [0:4][0:3];
+  logic [11:0] depth_inverse [0:4][0:3];
+
+  always_comb begin
+    for (int row = 0; row < 5; row++) begin
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        depth_field[row][bit_index] = {~(weight_depth[row][11] & weight[row][bit_index]),
+                                       weight_depth[row][10:0] & {11{weight[row][bit_index]}}};
+        depth_inverse[row][bit_index] = ~depth_field[row][bit_index];
+      end
+    end
+  end
+
+  logic [21:0][20:0] z_packed;
+  logic [17:0][20:0] yz_packed;
+
+  always_comb begin
+    z_packed[20] = first ? 21'd0 : sum_z;
+    z_packed[21] = depth_bias(1'b0);
+    yz_packed[16] = first ? 21'd0 : sum_yz;
+    yz_packed[17] = depth_bias(1'b1);
+    for (int row = 0; row < 5; row++) begin
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        z_packed[4*row+bit_index] = 21'(depth_field[row][bit_index]) << bit_index;
+      end
+    end
+    for (int index = 0; index < 4; index++) begin
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        int row;
+        int shift;
+        row = (index < 2) ? index : index + 1;
+        shift = bit_index + ((row == 0 || row == 4) ? 1 : 0);
+        if (row < 2) begin
+          yz_packed[4*index+bit_index] = 21'(depth_inverse[row][bit_index]) << shift;
+        end else begin
+          yz_packed[4*index+bit_index] = 21'(depth_field[row][bit_index]) << shift;
+        end
+      end
+    end
+  end
+
+  krems_sum #(.ROWS(22), .WIDTH(21)) u_z (
+    .rows  (z_packed),
+    .total (z_total)
+  );
+
+  krems_sum #(.ROWS(18), .WIDTH(21)) u_yz (
+    .rows  (yz_packed),
+    .total (yz_total)
+  );
+
+  // sum_z_weighted collects the running sum_z, so that sum_xz = 2 sum_z - sum_z_weighted
+  krems_add #(.WIDTH(21)) u_z_weighted (
+    .a         (first ? 21'd0 : sum_z_weighted),
+    .b         (first ? 21'd0 : sum_z),
+    .carry_in  (1'b0),
+    .sum       (z_weighted_total),
+    .carry_out (unused_weighted_carry)
+  );
+
+  always_ff @(posedge clk_fit) begin
+    if (accumulate) begin
+      sum_0 <= g_moment[0].total;
+      sum_x <= g_moment[1].total;
+      sum_y <= g_moment[2].total;
+      sum_xx <= g_moment[3].total;
+      sum_yy <= g_moment[4].total;
+      sum_xy <= g_moment[5].total;
+      sum_z <= z_total;
+      sum_yz <= yz_total;
+      sum_z_weighted <= z_weighted_total;
+    end
+  end
+
+  logic [20:0] xz_total;
+  logic        unused_xz_carry;
+
+  krems_add #(.WIDTH(21)) u_xz (
+    .a         ({sum_z[19:0], 1'b0}),
+    .b         (~sum_z_weighted),
+    .carry_in  (1'b1),
+    .sum       (xz_total),
+    .carry_out (unused_xz_carry)
+  );
+
+  always_ff @(posedge clk_fit) begin
+    sum_xz <= xz_total;
+  end
+
+  // solver
+  logic solve_start;
+  logic singular;
+  logic unfit;
+
+  assign solve_start = (count == 5'd7) || (count == 5'd22);
+
+  krems_plane_solve u_solve (
+    .clk              (clk_fit),
+    .rst_n            (rst_n),
+    .start            (solve_start),
+    .sum_0            (sum_0),
+    .sum_x            (sum_x),
+    .sum_y            (sum_y),
+    .sum_xx           (sum_xx),
+    .sum_yy           (sum_yy),
+    .sum_xy           (sum_xy),
+    .sum_z            (sum_z),
+    .sum_xz           (sum_xz),
+    .sum_yz           (sum_yz),
+    .singular         (singular),
+    .result_valid     (solve_valid),
+    .result_index     (solve_index),
+    .result_value     (solve_value),
+    .result_magnitude (solve_magnitude),
+    .result_negative  (solve_negative)
+  );
+
+  always_ff @(posedge clk_fit) begin
+    if (count == 5'd10) begin
+      unfit <= singular;
+    end else if (count == 5'd25) begin
+      unfit <= unfit | singular;
+    end
+  end
+
+  // centre test
+  logic [24:0] test_value;
+  logic        edge_carry;
+  logic        fly_carry;
+  logic [15:0] unused_edge;
+  logic [15:0] unused_fly;
+  logic [13:0] rounded;
+  logic        unused_round_carry;
+  logic        above_edge;
+  logic        above_fly;
+  logic [11:0] offset;
+  logic        offset_negative;
+  logic        unused_round_bits;
+
+  assign test_value = (25'(plane_c_magnitude) << exponent) >> norm_shift;
+
+  krems_add #(.WIDTH(16)) u_edge (
+    .a         (edge_thresh),
+    .b         (~test_value[15:0]),
+    .carry_in  (1'b1),
+    .sum       (unused_edge),
+    .carry_out (edge_carry)
+  );
+
+  krems_add #(.WIDTH(16)) u_fly (
+    .a         (fly_thresh),
+    .b         (~test_value[15:0]),
+    .carry_in  (1'b1),
+    .sum       (unused_fly),
+    .carry_out (fly_carry)
+  );
+
+  // (c + 2) >> 2 is taken as (|c| + 2) >> 2 or -((|c| + 1) >> 2)
+  krems_add #(.WIDTH(14)) u_round (
+    .a         ({1'b0, plane_c_magnitude}),
+    .b         (plane_c_negative ? 14'd1 : 14'd2),
+    .carry_in  (1'b0),
+    .sum       (rounded),
+    .carry_out (unused_round_carry)
+  );
+
+  assign unused_round_bits = ^rounded[1:0];
+
+  always_ff @(posedge clk_fit) begin
+    if (count == 5'd29) begin
+      above_edge <= (|test_value[24:16]) || !edge_carry;
+      above_fly <= (|test_value[24:16]) || !fly_carry;
+      offset <= rounded[13:2];
+      offset_negative <= plane_c_negative;
+    end
+  end
+
+  logic [15:0] replaced;
+  logic        unused_replaced_carry;
+  logic [1:0]  class_next;
+  logic [13:0] depth_next;
+
+  krems_add #(.WIDTH(16)) u_replace (
+    .a         ({2'b00, centre_depth}),
+    .b         (offset_negative ? ~{4'b0000, offset} : {4'b0000, offset}),
+    .carry_in  (offset_negative),
+    .sum       (replaced),
+    .carry_out (unused_replaced_carry)
+  );
+
+  always_comb begin
+    depth_next = centre_depth;
+    if (screen_class != 2'd0) begin
+      class_next = screen_class;
+    end else if (!fit) begin
+      class_next = 2'd0;
+    end else if (unfit) begin
+      class_next = 2'd3;
+    end else if (!above_edge) begin
+      class_next = 2'd0;
+    end else if (!above_fly) begin
+      class_next = 2'd1;
+    end else begin
+      class_next = 2'd2;
+      if (replaced[15]) begin
+        depth_next = 14'd0;
+      end else if (replaced[14]) begin
+        depth_next = 14'd16383;
+      end else begin
+        depth_next = replaced[13:0];
+      end
+    end
+  end
+
+  // result
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= busy && (count == 5'd30);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (busy && (count == 5'd30)) begin
+      result_class <= class_next;
+      result_depth <= depth_next;
+      result_amplitude <= centre_amplitude;
+      result_flags <= flags;
+    end
+  end
+
+  // a window starts only on an idle lane, and its result leaves in cycle 31
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start && busy));
+      assert (!(busy && (count == 5'd31)) || result_valid);
+      assert (!result_valid || (busy && (count == 5'd31)));
+    end
+  end
+
+endmodule

@@ -1,0 +1,460 @@
+module krems_plane_solve #(
+  parameter int SUM0_BITS  = 9,
+  parameter int SUM1_BITS  = 9,
+  parameter int SUM2_BITS  = 10,
+  parameter int SUMXY_BITS = 11,
+  parameter int SUMZ_BITS  = 21,
+  parameter int COF_BITS   = 21,
+  parameter int DET_BITS   = 28,
+  parameter int NUM_BITS   = 44
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         start,
+  input  logic [SUM0_BITS-1:0]         sum_0,
+  input  logic signed [SUM1_BITS-1:0]  sum_x,
+  input  logic signed [SUM1_BITS-1:0]  sum_y,
+  input  logic [SUM2_BITS-1:0]         sum_xx,
+  input  logic [SUM2_BITS-1:0]         sum_yy,
+  input  logic signed [SUMXY_BITS-1:0] sum_xy,
+  input  logic signed [SUMZ_BITS-1:0]  sum_z,
+  input  logic signed [SUMZ_BITS-1:0]  sum_xz,
+  input  logic signed [SUMZ_BITS-1:0]  sum_yz,
+  output logic                         singular,
+  output logic                         result_valid,
+  output logic [1:0]                   result_index,
+  output logic signed [13:0]           result_value,
+  output logic [12:0]                  result_magnitude,
+  output logic                         result_negative
+);
+
+  localparam int OPERAND_BITS = (SUM0_BITS + 1 > SUM2_BITS + 1)
+                                ? ((SUM0_BITS + 1 > SUMXY_BITS) ? SUM0_BITS + 1 : SUMXY_BITS)
+                                : ((SUM2_BITS + 1 > SUMXY_BITS) ? SUM2_BITS + 1 : SUMXY_BITS);
+  localparam int SHIFT_BITS = (DET_BITS > 15) ? $clog2(DET_BITS - 13) : 1;
+  localparam logic [12:0] QUOTIENT_LIMIT = 13'd8191;
+
+  logic [8:1] run;
+
+  // sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= '0;
+    end else begin
+      run <= {run[7:1], start};
+    end
+  end
+
+  // operands
+  logic signed [OPERAND_BITS-1:0] s0;
+  logic signed [OPERAND_BITS-1:0] sx;
+  logic signed [OPERAND_BITS-1:0] sy;
+  logic signed [OPERAND_BITS-1:0] sxx;
+  logic signed [OPERAND_BITS-1:0] syy;
+  logic signed [OPERAND_BITS-1:0] sxy;
+
+  assign s0 = OPERAND_BITS'(sum_0);
+  assign sx = OPERAND_BITS'(sum_x);
+  assign sy = OPERAND_BITS'(sum_y);
+  assign sxx = OPERAND_BITS'(sum_xx);
+  assign syy = OPERAND_BITS'(sum_yy);
+  assign sxy = OPERAND_BITS'(sum_xy);
+
+  // cofactors, third row in the first cycle and the rest in the second; the terms are paired so
+  // that the Booth-coded operand stays the same in both cycles, except for the squares of unit 2
+  logic                                      second;
+  logic [2:0][1:0][OPERAND_BITS-1:0]         cofactor_a;
+  logic [2:0][1:0][OPERAND_BITS-1:0]         cofactor_b;
+  logic [2:0][1:0]                           cofactor_negate;
+  logic [2:0][COF_BITS-1:0]                  cofactor_out;
+  logic [2:0][1:0][COF_BITS-1:0]             unused_cofactor_partial;
+  logic signed [COF_BITS-1:0]                c11;
+  logic signed [COF_BITS-1:0]                c12;
+  logic signed [COF_BITS-1:0]                c13;
+  logic signed [COF_BITS-1:0]                c22;
+  logic signed [COF_BITS-1:0]                c23;
+  logic signed [COF_BITS-1:0]                c33;
+
+  assign second = run[1];
+
+  always_comb begin
+    cofactor_a[0][0] = second ? sy : sxy;
+    cofactor_b[0][0] = sy;
+    cofactor_negate[0][0] = second;
+    cofactor_a[0][1] = second ? s0 : sx;
+    cofactor_b[0][1] = syy;
+    cofactor_negate[0][1] = !second;
+    cofactor_a[1][0] = second ? sx : sxx;
+    cofactor_b[1][0] = sy;
+    cofactor_negate[1][0] = !second;
+    cofactor_a[1][1] = second ? s0 : sx;
+    cofactor_b[1][1] = sxy;
+    cofactor_negate[1][1] = second;
+    cofactor_a[2][0] = second ? s0 : syy;
+    cofactor_b[2][0] = sxx;
+    cofactor_negate[2][0] = 1'b0;
+    cofactor_a[2][1] = second ? sx : sxy;
+    cofactor_b[2][1] = start ? sxy : sx;
+    cofactor_negate[2][1] = 1'b1;
+  end
+
+  for (genvar unit = 0; unit < 3; unit++) begin : g_cofactor
+    krems_multiply #(
+      .A_BITS (OPERAND_BITS),
+      .B_BITS (OPERAND_BITS),
+      .WIDTH  (COF_BITS),
+      .TERMS  (2)
+    ) u_cofactor (
+      .a       (cofactor_a[unit]),
+      .b       (cofactor_b[unit]),
+      .negate  (cofactor_negate[unit]),
+      .total   (cofactor_out[unit]),
+      .partial (unused_cofactor_partial[unit])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      c13 <= cofactor_out[0];
+      c23 <= cofactor_out[1];
+      c33 <= cofactor_out[2];
+    end
+    if (second) begin
+      c11 <= cofactor_out[0];
+      c12 <= cofactor_out[1];
+      c22 <= cofactor_out[2];
+    end
+  end
+
+  // products: determinant, then numerators of c, a and b, with operands chosen a cycle ahead;
+  // each product is kept in carry-save form and added up in the next stage
+  logic [2:0][COF_BITS-1:0]     product_a;
+  logic [2:0][SUMZ_BITS-1:0]    product_b;
+  logic [2:0][COF_BITS-1:0]     operand_a;
+  logic [2:0][SUMZ_BITS-1:0]    operand_b;
+  logic [2:0][1:0][NUM_BITS-1:0] product_out;
+  logic [2:0][1:0][NUM_BITS-1:0] product;
+  logic [2:0][NUM_BITS-1:0]      unused_product_total;
+
+  always_comb begin
+    if (start) begin
+      product_a = {cofactor_out[0], cofactor_out[1], cofactor_out[2]};
+    end else if (run[1]) begin
+      product_a = {c33, c23, c13};
+    end else if (run[2]) begin
+      product_a = {c13, c12, c11};
+    end else begin
+      product_a = {c23, c22, c12};
+    end
+    if (start) begin
+      product_b = {SUMZ_BITS'(sx), SUMZ_BITS'(sy), SUMZ_BITS'(s0)};
+    end else begin
+      product_b = {sum_z, sum_yz, sum_xz};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_a <= product_a;
+    operand_b <= product_b;
+  end
+
+  for (genvar unit = 0; unit < 3; unit++) begin : g_product
+    krems_multiply #(
+      .A_BITS (COF_BITS),
+      .B_BITS (SUMZ_BITS),
+      .WIDTH  (NUM_BITS),
+      .TERMS  (1)
+    ) u_product (
+      .a       (operand_a[unit]),
+      .b       (operand_b[unit]),
+      .negate  (1'b0),
+      .total   (unused_product_total[unit]),
+      .partial (product_out[unit])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    product <= product_out;
+  end
+
+  // determinant, shift and divisor
+  logic [DET_BITS-1:0]   det;
+  logic [DET_BITS:0]     above;
+  logic [DET_BITS-1:14]  leading;
+  logic [SHIFT_BITS-1:0] shift_next;
+  logic [13:0]           divisor_next;
+  logic [SHIFT_BITS-1:0] shift;
+  logic [13:0]           divisor;
+  logic [DET_BITS-1:0]   aligned_next;
+  logic [DET_BITS-1:0]   aligned;
+
+  logic [5:0][DET_BITS-1:0] det_rows;
+
+  always_comb begin
+    for (int row = 0; row < 6; row++) begin
+      det_rows[row] = product[row/2][row%2][DET_BITS-1:0];
+    end
+  end
+
+  krems_sum #(.ROWS(6), .WIDTH(DET_BITS)) u_det (
+    .rows  (det_rows),
+    .total (det)
+  );
+
+  always_comb begin
+    above[DET_BITS] = 1'b0;
+    for (int index = DET_BITS - 1; index >= 0; index--) begin
+      above[index] = above[index+1] | det[index];
+    end
+    for (int index = 14; index < DET_BITS; index++) begin
+      leading[index] = det[index] & ~above[index+1];
+    end
+    shift_next = '0;
+    divisor_next = above[14] ? 14'd0 : det[13:0];
+    for (int index = 14; index < DET_BITS; index++) begin
+      shift_next = shift_next | ({SHIFT_BITS{leading[index]}} & SHIFT_BITS'(index - 13));
+      divisor_next = divisor_next | ({14{leading[index]}} & det[index-:14]);
+    end
+    // the divisor shifted back into place, which is det with its low shift bits cleared
+    for (int index = 0; index < DET_BITS; index++) begin
+      aligned_next[index] = det[index] & ((index + 14 >= DET_BITS) || !above[(index + 14 < DET_BITS) ? index + 14 : 0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run[2]) begin
+      shift <= shift_next;
+      divisor <= divisor_next;
+      aligned <= aligned_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      singular <= 1'b0;
+    end else if (run[2]) begin
+      singular <= ~above[0];
+    end
+  end
+
+  // odd multiples of the divisor for the radix-4 steps
+  logic [16:0] divisor_times3_next;
+  logic [16:0] divisor_times5_next;
+  logic [16:0] divisor_times7_next;
+  logic [16:0] divisor_times3;
+  logic [16:0] divisor_times5;
+  logic [16:0] divisor_times7;
+  logic [2:0]  unused_multiple_carry;
+
+  krems_add #(.WIDTH(17)) u_times3 (
+    .a         ({3'b000, divisor}),
+    .b         ({2'b00, divisor, 1'b0}),
+    .carry_in  (1'b0),
+    .sum       (divisor_times3_next),
+    .carry_out (unused_multiple_carry[0])
+  );
+
+  krems_add #(.WIDTH(17)) u_times5 (
+    .a         ({3'b000, divisor}),
+    .b         ({1'b0, divisor, 2'b00}),
+    .carry_in  (1'b0),
+    .sum       (divisor_times5_next),
+    .carry_out (unused_multiple_carry[1])
+  );
+
+  krems_add #(.WIDTH(17)) u_times7 (
+    .a         ({divisor, 3'b000}),
+    .b         (~{3'b000, divisor}),
+    .carry_in  (1'b1),
+    .sum       (divisor_times7_next),
+    .carry_out (unused_multiple_carry[2])
+  );
+
+  always_ff @(posedge clk) begin
+    if (run[3]) begin
+      divisor_times3 <= divisor_times3_next;
+      divisor_times5 <= divisor_times5_next;
+      divisor_times7 <= divisor_times7_next;
+    end
+  end
+
+  logic [3:0][16:0] low_multiples;
+
+  assign low_multiples = {divisor_times3, {2'b00, divisor, 1'b0}, {3'b000, divisor}, 17'd0};
+
+  // numerator magnitude, scaled by the determinant shift, with the top quotient bit and the limit test
+  logic [NUM_BITS-1:0] numerator;
+  logic [NUM_BITS-1:0] numerator_negated;
+  logic [NUM_BITS-1:0] magnitude;
+  logic [NUM_BITS-1:0] scaled;
+  logic [NUM_BITS-1:0] top_difference;
+  logic [NUM_BITS-1:0] limit_difference;
+  logic                top_fits;
+  logic                limit_fits;
+  logic [24:0]         dividend;
+  logic                dividend_top;
+  logic                dividend_limit;
+  logic                dividend_negative;
+
+  krems_sum #(.ROWS(6), .WIDTH(NUM_BITS)) u_numerator (
+    .rows  (product),
+    .total (numerator)
+  );
+
+  krems_sum #(.ROWS(7), .WIDTH(NUM_BITS)) u_numerator_negated (
+    .rows  ({~product, NUM_BITS'(6)}),
+    .total (numerator_negated)
+  );
+
+  assign magnitude = numerator[NUM_BITS-1] ? numerator_negated : numerator;
+  assign scaled = magnitude >> shift;
+
+  // (|N| >> e) >= dn << k exactly when |N| >= (dn << e) << k
+  krems_add #(.WIDTH(NUM_BITS)) u_top (
+    .a         (magnitude),
+    .b         (~(NUM_BITS'(aligned) << 10)),
+    .carry_in  (1'b1),
+    .sum       (top_difference),
+    .carry_out (top_fits)
+  );
+
+  krems_add #(.WIDTH(NUM_BITS)) u_limit (
+    .a         (magnitude),
+    .b         (~(NUM_BITS'(aligned) << 11)),
+    .carry_in  (1'b1),
+    .sum       (limit_difference),
+    .carry_out (limit_fits)
+  );
+
+  always_ff @(posedge clk) begin
+    dividend <= scaled[24:0];
+    dividend_top <= top_fits;
+    dividend_limit <= limit_fits;
+    dividend_negative <= numerator[NUM_BITS-1];
+  end
+
+  // divide stage 1: quotient bits 11 to 8, the first step also removes bit 12
+  logic [3:0][16:0] top_multiples;
+  logic [13:0]      first_remainder [1:2];
+  logic [3:0]       first_quotient;
+  logic [13:0]      stage1_remainder;
+  logic [4:0]       stage1_quotient;
+  logic [5:0]       stage1_dividend;
+  logic             stage1_limit;
+  logic             stage1_negative;
+
+  assign top_multiples = dividend_top
+                         ? {divisor_times7, {divisor_times3[15:0], 1'b0}, divisor_times5, {1'b0, divisor, 2'b00}}
+                         : low_multiples;
+
+  krems_divide_step u_step1a (
+    .shifted        ({dividend[24:10], dividend[9:8]}),
+    .multiple       (top_multiples),
+    .remainder_next (first_remainder[1]),
+    .quotient       (first_quotient[3:2])
+  );
+
+  krems_divide_step u_step1b (
+    .shifted        ({1'b0, first_remainder[1], dividend[7:6]}),
+    .multiple       (low_multiples),
+    .remainder_next (first_remainder[2]),
+    .quotient       (first_quotient[1:0])
+  );
+
+  always_ff @(posedge clk) begin
+    stage1_remainder <= first_remainder[2];
+    stage1_quotient <= {dividend_top, first_quotient};
+    stage1_dividend <= dividend[5:0];
+    stage1_limit <= dividend_limit;
+    stage1_negative <= dividend_negative;
+  end
+
+  // divide stage 2: quotient bits 7 to 4
+  logic [13:0] second_remainder [1:2];
+  logic [3:0]  second_quotient;
+  logic [13:0] stage2_remainder;
+  logic [8:0]  stage2_quotient;
+  logic [1:0]  stage2_dividend;
+  logic        stage2_limit;
+  logic        stage2_negative;
+
+  krems_divide_step u_step2a (
+    .shifted        ({1'b0, stage1_remainder, stage1_dividend[5:4]}),
+    .multiple       (low_multiples),
+    .remainder_next (second_remainder[1]),
+    .quotient       (second_quotient[3:2])
+  );
+
+  krems_divide_step u_step2b (
+    .shifted        ({1'b0, second_remainder[1], stage1_dividend[3:2]}),
+    .multiple       (low_multiples),
+    .remainder_next (second_remainder[2]),
+    .quotient       (second_quotient[1:0])
+  );
+
+  always_ff @(posedge clk) begin
+    stage2_remainder <= second_remainder[2];
+    stage2_quotient <= {stage1_quotient, second_quotient};
+    stage2_dividend <= stage1_dividend[1:0];
+    stage2_limit <= stage1_limit;
+    stage2_negative <= stage1_negative;
+  end
+
+  // divide stage 3: quotient bits 3 to 0, limit and sign
+  logic [13:0] third_remainder [1:2];
+  logic [3:0]  third_quotient;
+  logic [9:0]  high_negated;
+  logic        unused_negate_carry;
+  logic [3:0]  low_negated;
+  logic [13:0] quotient_negated;
+
+  krems_divide_step u_step3a (
+    .shifted        ({1'b0, stage2_remainder, stage2_dividend}),
+    .multiple       (low_multiples),
+    .remainder_next (third_remainder[1]),
+    .quotient       (third_quotient[3:2])
+  );
+
+  krems_divide_step u_step3b (
+    .shifted        ({1'b0, third_remainder[1], 2'b00}),
+    .multiple       (low_multiples),
+    .remainder_next (third_remainder[2]),
+    .quotient       (third_quotient[1:0])
+  );
+
+  // the negation of the upper bits is prepared while the last bits are found
+  krems_add #(.WIDTH(10)) u_negate (
+    .a         (~{1'b0, stage2_quotient}),
+    .b         (10'd0),
+    .carry_in  (1'b1),
+    .sum       (high_negated),
+    .carry_out (unused_negate_carry)
+  );
+
+  assign low_negated = 4'd0 - third_quotient;
+  assign quotient_negated = (third_quotient == 4'd0) ? {high_negated, 4'd0} : {~{1'b0, stage2_quotient}, low_negated};
+
+  // a singular solve reports a zero plane
+  always_comb begin
+    if (singular) begin
+      result_magnitude = '0;
+      result_value = '0;
+    end else if (stage2_limit) begin
+      result_magnitude = QUOTIENT_LIMIT;
+      result_value = stage2_negative ? -14'sd8191 : 14'sd8191;
+    end else begin
+      result_magnitude = {stage2_quotient, third_quotient};
+      result_value = stage2_negative ? quotient_negated : {1'b0, stage2_quotient, third_quotient};
+    end
+  end
+
+  assign result_valid = run[6] | run[7] | run[8];
+  assign result_index = run[6] ? 2'd0 : (run[7] ? 2'd1 : 2'd2);
+  assign result_negative = stage2_negative;
+
+  logic unused_bits;
+
+  assign unused_bits = ^{third_remainder[2], top_difference, limit_difference, scaled[NUM_BITS-1:25],
+                         dividend_limit};
+
+endmodule
