@@ -310,8 +310,16 @@ module krems_fit_lane #(
   logic [20:0]        sum_z_weighted;
   logic signed [20:0] sum_xz;
 
-  assign accumulate = ((count >= 5'd2) && (count <= 5'd6)) || ((count >= 5'd17) && (count <= 5'd21));
-  assign first = (count == 5'd2) || (count == 5'd17);
+  // decoded a cycle ahead, because they reach every accumulator bit
+  always_ff @(posedge clk_fit or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulate <= 1'b0;
+      first <= 1'b0;
+    end else begin
+      accumulate <= ((count >= 5'd1) && (count <= 5'd5)) || ((count >= 5'd16) && (count <= 5'd20));
+      first <= (count == 5'd1) || (count == 5'd16);
+    end
+  end
 
   logic [6:0][21:0]  moment_rows [0:5];
   logic [20:0]       z_total;
@@ -484,7 +492,14 @@ module krems_fit_lane #(
   logic singular;
   logic unfit;
 
-  assign solve_start = (count == 5'd7) || (count == 5'd22);
+  // registered a cycle ahead, because it selects operands across the cofactor units
+  always_ff @(posedge clk_fit or negedge rst_n) begin
+    if (!rst_n) begin
+      solve_start <= 1'b0;
+    end else begin
+      solve_start <= (count == 5'd6) || (count == 5'd21);
+    end
+  end
 
   krems_plane_solve u_solve (
     .clk              (clk_fit),
@@ -624,11 +639,9 @@ module krems_fit_lane #(
 
   // a window starts only on an idle lane, and its result leaves in cycle 31
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(start && busy));
-      assert (!(busy && (count == 5'd31)) || result_valid);
-      assert (!result_valid || (busy && (count == 5'd31)));
-    end
+    assert (!(start && busy));
+    assert (!(busy && (count == 5'd31)) || result_valid);
+    assert (!result_valid || (busy && (count == 5'd31)));
   end
 
 endmodule

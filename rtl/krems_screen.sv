@@ -461,9 +461,7 @@ module krems_screen #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(window_valid && (|recent)));
-    end
+    assert (!(window_valid && (|recent)));
   end
 
 endmodule
