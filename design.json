@@ -19,7 +19,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=shift", "+test=mbist", "+test=core_reset", "+test=reg_reset",
-                 "+test=tap_reset", "+test=backpressure", "+test=malformed", "+test=settings", "+test=borders"]
+                 "+test=tap_reset", "+test=backpressure", "+test=malformed", "+test=settings", "+test=borders",
+                 "+test=random"]
   },
   "spec": "doc/plan.rst",
   "model": "model/krems_fpf_model.py",

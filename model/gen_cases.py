@@ -434,7 +434,75 @@ def case_malformed():
     return case
 
 
-CASES = [case_workload, case_planes, case_flying, case_lowamp, case_borders, case_settings, case_malformed]
+def random_frame_settings(rng):
+    norm_shift = rng.randint(2, 10)
+    lowest = max(1, norm_shift - 3)
+    changes = {
+        "norm_shift": norm_shift,
+        "res_shift": rng.choice([0, 0, 0, rng.randint(1, 2)]),
+        "amp_min": rng.randint(0, 3 << lowest >> 2),
+        "min_valid": rng.choice([rng.randint(0, 20), rng.randint(6, 14)]),
+        "grad_thresh": rng.randint(16, 160),
+        "edge_thresh": rng.randint(4, 40),
+        "weight": [rng.randint(0, 15) for _ in range(16)],
+    }
+    changes["fly_thresh"] = changes["edge_thresh"] + rng.randint(8, 120)
+    return changes
+
+
+def random_scene(rng, width, height, norm_shift):
+    base = rng.randint(1500, 12000)
+    slope_x = rng.randint(-40, 40)
+    slope_y = rng.randint(-40, 40)
+    scene = Scene(width, height)
+    scene.fill(lambda x, y: base + slope_x * x + slope_y * y)
+
+    # steps with mixed pixels
+    for _ in range(rng.randint(0, 3)):
+        edge = rng.randint(2, width - 2)
+        jump = rng.randint(30, 900) * rng.choice((-1, 1))
+        vertical = rng.random() < 0.6
+        for y in range(height):
+            for x in range(width):
+                if (x if vertical else y) >= edge:
+                    scene.depth[y][x] += jump
+        if vertical:
+            for y in range(height):
+                scene.depth[y][edge - 1] += jump * rng.randint(20, 80) // 100
+
+    scene.noise(rng, rng.choice([0, 1, 1, 2, 4]), rng.randint(1, 3))
+    scene.spikes(rng, rng.randint(4, 14), 15, 700)
+    scene.bad_phases(rng, rng.randint(0, 4))
+
+    # amplitude exponents spread around NORM_SHIFT, so both normalization directions occur
+    low = max(1, norm_shift - 3)
+    high = min(12, norm_shift + 3)
+    for y in range(height):
+        for x in range(width):
+            exponent = rng.randint(low, high)
+            scene.amplitude[y][x] = rng.randint(1 << (exponent - 1), (1 << exponent) - 1)
+    for _ in range(rng.randint(2, 8)):
+        scene.amplitude[rng.randrange(height)][rng.randrange(width)] = 0
+    return scene
+
+
+def case_random():
+    rng = random.Random(606)
+    case = Case("random")
+    geometry = [(24, 8), (25, 7), (24, 8), (23, 7), (26, 8)]
+    width, height = geometry[0]
+    for frame_width, frame_height in geometry:
+        changes = random_frame_settings(rng)
+        if (frame_width, frame_height) != (width, height):
+            changes["frame_width"] = frame_width
+            changes["frame_height"] = frame_height
+            width, height = frame_width, frame_height
+        case.frame(random_scene(rng, width, height, changes["norm_shift"]), changes)
+    return case
+
+
+CASES = [case_workload, case_planes, case_flying, case_lowamp, case_borders, case_settings, case_malformed,
+         case_random]
 
 
 # windows for the screen and lane unit test

@@ -2097,6 +2097,27 @@ module krems_fpf_tb;
     else replay_frames();
   endtask
 
+  // the random case three times, each time one lane further on, so every window meets every lane
+  task automatic test_random();
+    start_up(1);
+    run_case("random", 0);
+    if (pixel_count % lanes == 0) report_error("random needs a pixel count that is no multiple of the lanes");
+
+    register_reset();
+    gap_percent = 20;
+    ready_mode = 1;
+    ready_percent = 60;
+    run_case("random", 0);
+    gap_percent = 0;
+    ready_mode = 0;
+    ready_percent = 50;
+
+    register_reset();
+    writes_early = 1;
+    run_case("random", 0);
+    writes_early = 0;
+  endtask
+
   // main
   real watchdog_ns = 2.0e6;
 
@@ -2114,6 +2135,7 @@ module krems_fpf_tb;
       "malformed": watchdog_ns = 100.0e3;
       "settings": watchdog_ns = 600.0e3;
       "borders": watchdog_ns = 1800.0e3;
+      "random": watchdog_ns = 800.0e3;
       default: watchdog_ns = 1.0e3;
     endcase
     fork
@@ -2135,6 +2157,7 @@ module krems_fpf_tb;
       "malformed": test_malformed();
       "settings": test_settings();
       "borders": test_borders();
+      "random": test_random();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

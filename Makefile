@@ -1,0 +1,83 @@
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+BUILD ?= build/krems_fpf
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+TIMING_DRIVEN ?= 1
+export FLOW_HOME PDK_ROOT BUILD TIMING_DRIVEN
+export TMPDIR ?= /tmp
+export QT_QPA_PLATFORM ?= offscreen
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
+ORFS_NETLIST = $(ORFS_WORK)/results/ihp-sg13g2/krems_fpf/base/1_2_yosys.v
+CONSTRAINTS = $(wildcard constraints/*.tcl) $(wildcard constraints/*.sdc)
+MODES = func shift capture mbist
+
+# one OpenROAD run at a time, each on NUM_CORES threads
+.NOTPARALLEL:
+
+.PHONY: synth floorplan place report route-estimate check-floorplan test-floorplan clean
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/2_5_pdn.odb
+place: $(BUILD)/3_2_detail_place.odb
+report: $(foreach mode,$(MODES),$(BUILD)/reports/$(mode)_slow.txt $(BUILD)/reports/$(mode)_fast.txt)
+
+# synthesis
+# ORFS runs from scratch whenever the RTL or its settings change, so that its
+# own bookkeeping never keeps a netlist from older settings. The source folders
+# are listed too, so that an added or removed file counts as a change.
+$(BUILD)/synth.v: $(VERILOG_FILES) $(sort $(dir $(VERILOG_FILES))) flow/config.mk
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(BUILD)/logs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	  NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))" $(ORFS_NETLIST) \
+	  > $(BUILD)/logs/1_synth.log 2>&1
+	cp $(ORFS_NETLIST) $@
+
+# layout stages
+# Each stage reads the previous stage's database and writes its own.
+STAGE_INPUTS = flow/setup.tcl $(CONSTRAINTS)
+RUN_STAGE = mkdir -p $(BUILD)/logs && $(OPENROAD) -log $(BUILD)/logs/$(basename $(@F)).log $< > /dev/null
+
+$(BUILD)/2_1_floorplan.odb: flow/floorplan.tcl $(BUILD)/synth.v $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+$(BUILD)/2_2_macros.odb: flow/macros.tcl $(BUILD)/2_1_floorplan.odb $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+$(BUILD)/2_3_pins.odb: flow/pins.tcl $(BUILD)/2_2_macros.odb $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+$(BUILD)/2_4_scan.odb: flow/scan.tcl $(BUILD)/2_3_pins.odb $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+$(BUILD)/2_5_pdn.odb: flow/pdn.tcl $(BUILD)/2_4_scan.odb $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+$(BUILD)/3_1_place.odb: flow/place.tcl $(BUILD)/2_5_pdn.odb $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+$(BUILD)/3_2_detail_place.odb: flow/detail_place.tcl $(BUILD)/3_1_place.odb $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+# timing of each mode at each corner
+$(BUILD)/reports/%.txt: $(BUILD)/3_2_detail_place.odb flow/report_mode.tcl $(CONSTRAINTS)
+	mkdir -p $(BUILD)/reports
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) -log $@ flow/report_mode.tcl > /dev/null
+
+# congestion after placement, by global routing alone
+route-estimate: $(BUILD)/3_2_detail_place.odb flow/route_estimate.tcl
+	mkdir -p $(BUILD)/reports
+	$(OPENROAD) -log $(BUILD)/reports/route_estimate.log flow/route_estimate.tcl > /dev/null
+
+check-floorplan: $(BUILD)/3_2_detail_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+test-floorplan: $(BUILD)/3_2_detail_place.odb
+	tests/floorplan/run.sh
+
+clean:
+	rm -rf $(BUILD)

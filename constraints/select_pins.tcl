@@ -1,0 +1,8 @@
+# output pin of the tap register that holds a decoded instruction
+proc tap_select {name} {
+  set pins [get_pins -hierarchical *u_tap*${name}*/Q]
+  if {[llength $pins] != 1} {
+    error "tap_select: expected one register for $name, found [llength $pins]"
+  }
+  return $pins
+}

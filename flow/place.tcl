@@ -1,0 +1,42 @@
+source flow/setup.tcl
+load_stage 2_5_pdn
+
+# global placement
+# Timing-driven placement repeats a virtual repair of every net, which took
+# minutes at 40,000 cells and did not end within an hour at 200,000, so it can
+# be switched off (TIMING_DRIVEN=0).
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+if {$::env(TIMING_DRIVEN)} {
+  global_placement -timing_driven -density 0.6
+} else {
+  global_placement -density 0.6
+}
+
+# clock root
+# The four group gates, the shift phase counter and the core reset synchronizer
+# are moved beside the clk pin, so that the core tree starts at the block's
+# centre. Detailed placement legalizes them there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set clk_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set x [expr {([$clk_pin xMin] + [$clk_pin xMax]) / 2 - [ord::microns_to_dbu 40]}]
+set y [expr {[$core yMin] + [ord::microns_to_dbu 20]}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {([string match *u_clocking*gen_group* $name] && $master eq "sg13g2_slgcp_1") ||
+      ([regexp {u_clocking.*(phase|u_core_reset)} $name] && [string match sg13g2_*df* $master])} {
+    $inst setLocation $x $y
+    puts "clock root: $name"
+    set x [expr {$x + [ord::microns_to_dbu 10]}]
+  }
+}
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $build/3_1_place.odb
