@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 BUILD ?= build/krems_fpf
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
-TIMING_DRIVEN ?= 1
+TIMING_DRIVEN ?= 0
 export FLOW_HOME PDK_ROOT BUILD TIMING_DRIVEN
 export TMPDIR ?= /tmp
 export QT_QPA_PLATFORM ?= offscreen
@@ -17,7 +17,7 @@ MODES = func shift capture mbist
 # one OpenROAD run at a time, each on NUM_CORES threads
 .NOTPARALLEL:
 
-.PHONY: synth floorplan place report route-estimate check-floorplan test-floorplan clean
+.PHONY: synth floorplan place report route-estimate check-floorplan test-floorplan check-place test-flow-checks ci clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_5_pdn.odb
@@ -81,3 +81,18 @@ test-floorplan: $(BUILD)/3_2_detail_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+check-place: $(BUILD)/3_2_detail_place.odb flow/check_place.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/check_place.tcl
+
+test-flow-checks: $(BUILD)/3_2_detail_place.odb
+	tests/flow/run.sh
+
+# continuous integration: model, bench and mutants, the flow through
+# placement with its checks, and the early sign-off on the placed database
+ci:
+	python3 -m pytest -q model/test_model.py
+	signoff run signoff/krems_fpf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
+	$(MAKE) place
+	$(MAKE) check-place check-floorplan test-floorplan test-flow-checks
+	signoff run signoff/krems_fpf.toml --early $(BUILD)/3_2_detail_place.odb --out build/signoff/early

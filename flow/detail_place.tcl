@@ -3,6 +3,9 @@ load_stage 3_1_place
 
 detailed_placement
 optimize_mirroring
+
+# supplies of the buffers that repair added
+global_connect
 check_placement -verbose
 
 # reports

@@ -1,10 +1,17 @@
 source flow/setup.tcl
 load_stage 2_5_pdn
 
+# synthesis buffers
+# ABC strings chains of buffers on wide selects (59 stages on one screen net at
+# the first placement). They are removed here and the resizer builds fanout
+# trees from the placed loads instead.
+remove_buffers
+
 # global placement
 # Timing-driven placement repeats a virtual repair of every net, which took
-# minutes at 40,000 cells and did not end within an hour at 200,000, so it can
-# be switched off (TIMING_DRIVEN=0).
+# minutes at 40,000 cells and did not end within an hour at 200,000, so it is
+# off by default (TIMING_DRIVEN=1 turns it on) and timing is repaired after
+# placement instead.
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 if {$::env(TIMING_DRIVEN)} {
   global_placement -timing_driven -density 0.6
@@ -32,9 +39,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# electrical repair
+# electrical and timing repair
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0.1 -repair_tns 30
 
 report_design_area
 report_worst_slack -max

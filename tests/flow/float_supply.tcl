@@ -1,0 +1,8 @@
+read_db $::env(BUILD)/3_2_detail_place.odb
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster sg13g2_buf_1]
+set buffer [odb::dbInst_create $block $master deliberate_floating_buffer]
+set core [$block getCoreArea]
+$buffer setLocation [$core xMin] [$core yMin]
+$buffer setPlacementStatus PLACED
+write_db $::env(BUILD)/tests/flow/float_supply.odb
