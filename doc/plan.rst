@@ -278,3 +278,35 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The limit is 2% per rail at 1.25 times the power of each workload, which is 1.6% (19.2 mV at 1.2 V) at the simulated power. Both the sustained workload on an edge-dense scene and shift with random chain data are signed off. The block is one level, so the whole limit is its own.
+
+Size
+----
+
+The planned size was about 32,000 cells with four lanes, with budgets of 5,500 cells for a lane, 3,500 for the screen and 6,800 for the rest. The first synthesis of each unit (runs record S1, and a Yosys synthesis of the whole top against the slow library) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - budget
+     - synthesized
+   * - fit lane, with its solver and column store (each)
+     - 5,500
+     - 28,368
+   * - screen, with its solver
+     - 3,500
+     - 29,012
+   * - window
+     - 2,500
+     - 6,098
+   * - residual, ingress, egress
+     - 1,300
+     - 5,162
+   * - line banks and twelve wrappers
+     - 1,500
+     - 2,026
+   * - register port, TAP, BIST, clocking
+     - 1,500
+     - 1,364
+
+LANES is therefore 3, the least that meets the pixel rate, which gives about 128,000 cells in that synthesis and 181,053 in the flow's (placement run P2). The planned size is corrected to that figure until the lanes shrink. It is above the specification's ceiling, so the size is an open item. The two changes that the solver's schedule allows are narrower numerator products and one solver shared by two lanes.

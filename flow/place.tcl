@@ -42,7 +42,9 @@ foreach inst [$block getInsts] {
 # electrical and timing repair
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.1 -repair_tns 30
+if {![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)} {
+  repair_timing -setup -setup_margin 0.1 -repair_tns 0 -skip_last_gasp -max_passes 40
+}
 
 report_design_area
 report_worst_slack -max

@@ -1,0 +1,144 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is func mode at the slow corner with 5% derates and placement parasitics, ideal clocks. Area is standard-cell area without the SRAMs. The records below the table give cause and fix for the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+     - cells
+   * - S1
+     - lane alone
+     - synthesis
+     - 7.20 ns longest path, no wires
+     -
+     -
+     -
+     -
+     - 0.32
+     - 28,368
+   * - P1
+     - four lanes
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     - 2.33
+     - 204,659 synthesized
+   * - P2
+     - three lanes
+     - detailed placement
+     - -18.26
+     - -7,914
+     - -0.45
+     - 0 (global route estimate)
+     - not run
+     - 2.06 (2.19 with ties)
+     - 181,053 synthesized, 206,528 placed
+   * - P3
+     - three lanes
+     - detailed placement
+     - -12.97
+     - -12,682
+     - -0.45
+     - not run
+     - not run
+     - 2.31
+     - 181,053 synthesized
+   * - P4
+     - three lanes
+     - detailed placement
+     - -9.91
+     - -8,735
+     - -0.46
+     - not run
+     - not run
+     - 2.53
+     - 183,034 synthesized, 196,789 placed
+   * - P5
+     - three lanes
+     - global placement and setup repair
+     - -7.85
+     - -8,760
+     -
+     - not run
+     - not run
+     - 2.53
+     - 183,034 synthesized
+
+S1: one lane alone
+------------------
+
+The fit lane, the screen and the plane solver were synthesized alone first (record: lane synthesis). A lane came to 28,368 cells with its solver, against a budget of 5,500, and the screen to 29,012 against 3,500. About 17,000 cells of each lane are its solver: three radix-4 Booth multipliers of 21 x 21 bits for the determinant and numerators, three cofactor units and the divider. The time-shared schedule already puts twelve products on three multipliers over four cycles, so the remaining levers are narrower products and a solver shared by two lanes, whose solve starts lie at least seven cycles apart. LANES was set to 3, the least that meets 10.5 Mpixel/s, which brings the design nearest the planned size without cutting the function.
+
+P1: four lanes, timing-driven placement
+---------------------------------------
+
+ORFS synthesis gave 204,659 cells. Timing-driven global placement had not finished after 45 minutes, stuck in the resizer's rebuffering of every net, and was stopped. Timing-driven placement is now off by default and timing is repaired after placement instead.
+
+P2: three lanes, first placed timing
+------------------------------------
+
+Synthesis took 3.5 minutes and gave 181,053 cells, of which 10,487 are flops and 11,263 buffers. Floorplan, scan flop replacement (10,424 scan flops, 63 kept plain), grid and placement took under 5 minutes. The outline is 4940.16 x 1251.18 um (core 4920.00 x 1228.50 um, ratio 4.00) at 52.1% starting utilization, and the global route estimate showed no overflow (58% of Metal2, 52% of Metal3). The worst path::
+
+    Startpoint: u_screen/last_entry$_DFFE_PN0P_
+    Endpoint: u_screen/column_yz[30]$_DFFE_PP_/D
+      0.37    0.37 ^ u_screen/last_entry$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+      0.17    0.54 ^ u_screen/_16138_/X (sg13g2_buf_16)
+      0.53    1.20 ^ u_screen/fanout24330/X (sg13g2_buf_1)
+      ...
+     26.14   data arrival time
+    -18.26   slack (VIOLATED)
+
+The screen's entry select, a net with about a thousand loads, went through 59 buffers in series: ABC had built a chain of large buffers, and fanout repair then added a small buffer after each. The lanes' solver paths failed by up to 9.66 ns in the same way. Placement had no timing repair at all.
+
+Fix: the placement stage removes the synthesis buffers before global placement, so that the resizer builds fanout trees from the placed loads, and runs ``repair_timing`` after ``repair_design``. The placement check also found about 7,000 repair buffers whose supply pins were never connected; the detailed placement stage now runs ``global_connect``.
+
+P3: buffer trees
+----------------
+
+The same netlist was placed with the synthesis buffers removed and the fanout trees built by ``repair_design``. A second copy with ``repair_timing`` after it was stopped after 27 minutes without a result, because the failing paths below are logic depth that sizing cannot fix. Setup improved from -18.26 to -12.97 ns, but the worst paths are now the adders themselves::
+
+    Startpoint: gen_lane[2].u_lane/u_solve/det_rows[3]$_DFF_P_
+      0.50    0.50 ^ .../det_rows[3]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+      0.13    9.33 v .../_12455_/Y (sg13g2_nand2_1)
+      0.09    9.43 ^ .../_12457_/Y (sg13g2_nand2_2)
+      ... 45 nand stages of one carry chain ...
+     -12.97   slack (VIOLATED)
+
+The RTL writes every wide adder as a Sklansky prefix network, but the flow's area script for ABC (``strash; dch; map -B 0.9``) rebuilt them as ripple chains. The lane synthesis record had shown the same effect on a single 44-bit adder (8.56 ns against 2.72 ns). Other modes: shift -2.86 ns, fast corner -1.13 ns.
+
+Fix: synthesis runs ``synth`` without its own ABC pass (``SYNTH_ARGS = -noabc``) and maps with the flow's delay script (``ABC_AREA = 0``).
+
+P4: delay-oriented mapping
+--------------------------
+
+With ``SYNTH_ARGS = -noabc`` and ``ABC_AREA = 0`` the netlist grew by 1% to 183,034 cells and the standard-cell area by 10%. The prefix adders survived, and setup at the slow corner improved from -12.97 to -9.91 ns. The fast corner now passes setup in every mode (+0.66 ns func, +3.87 ns shift); shift at the slow corner is -3.14 ns. The worst path is now logic depth inside one cycle of the solver, not an adder chain::
+
+    Startpoint: gen_lane[1].u_lane/u_solve/det_rows[4]$_DFF_P_
+      0.75    0.75 ^ .../det_rows[4]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+      0.93    4.76 ^ .../_19700_/Y (sg13g2_nor3_2)
+      1.16    5.92 v .../_20076_/Y (sg13g2_o21ai_1)
+      ... fanout chain of four sg13g2_buf_1 ...
+     17.81   data arrival time
+     -9.91   slack (VIOLATED)
+
+The determinant stage adds the three determinant rows, finds the leading one, shifts and compares against the quotient limit in one cycle: about 40 levels before any wire. The lane synthesis record timed the same stage at 6.78 ns, but with wires of near zero resistance and capacitance and an aggressive sizing margin, which the placed design does not have. ``check_place`` and ``signoff run --early`` pass on this database.
+
+P5: setup repair after placement
+--------------------------------
+
+``repair_timing`` on the worst endpoint alone (``-repair_tns 0``) took the slack from -9.91 to -7.85 ns and then stopped with RSZ-0062, 4,152 endpoints still failing. The next worst endpoints are the lanes' moment sums (``g_moment``) and the screen's column sums. Sizing and buffering cannot close a gap of this size.
+
+What follows: the solver's determinant, normalization and limit steps, and the lanes' and screen's accumulation stages, must be rebalanced so that no stage holds more than about 6 ns of logic within the fixed 14-cycle loop, and the lanes must shrink (narrower products, a shared solver) so that the channel is not filled end to end. Placed timing is therefore open at -7.85 ns against the target of -0.43 ns.
