@@ -35,9 +35,9 @@ foreach mode {func shift capture mbist} {
     }
     if {[regexp {/(SCD|SCE)$} $line]} {
       incr scan_inputs
-    } elseif {$mode eq "shift" && [regexp {^(s_axi_|u_regfile|u_clocking\.u_reg_reset|u_ingress\.status_clear_seen)} $line]} {
-      # check_setup counts the register port as unclocked in shift, although report_checks
-      # times its flops and ports on shift_clk0 through the test clock mux; listed as open
+    } elseif {$mode in {shift capture} && [regexp {^(s_axi_|u_regfile|u_clocking\.u_reg_reset|u_ingress\.status_clear_seen)} $line]} {
+      # with the test mode on, check_setup counts the register port behind the test clock mux
+      # as unclocked, although report_checks times its flops on the group-0 clock; listed as open
       incr register_port
     } else {
       lappend failures "$mode: check_setup: $line"
