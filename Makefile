@@ -83,7 +83,7 @@ clean:
 	rm -rf $(BUILD)
 
 check-place: $(BUILD)/3_2_detail_place.odb flow/check_place.tcl $(CONSTRAINTS)
-	$(OPENROAD) flow/check_place.tcl
+	for mode in $(MODES); do MODE=$$mode $(OPENROAD) flow/check_place.tcl || exit 1; done
 
 test-flow-checks: $(BUILD)/3_2_detail_place.odb
 	tests/flow/run.sh

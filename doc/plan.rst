@@ -121,8 +121,8 @@ Slot k's window goes to lane k mod LANES, so a lane gets a new window every LANE
      - pass 1: weights of column j in cycle j + 1, sums, solve; plane 1 ready at cycle 15
    * - 16 to 30
      - pass 2: weights from cycle 16, plane 2 ready at cycle 30
-   * - 31
-     - centre test, result to the egress
+   * - 29 to 31
+     - centre test on the constant term as it leaves the divider, result to the egress from flops in cycle 31
 
 The loop from a column's weights to the updated plane is 14 cycles; the weight step is one cycle because the amplitude normalization is a shift by a per-window exponent, never a divide. A lane asserts that every result leaves within 32 cycles of its first column.
 

@@ -8,7 +8,10 @@ set placed [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/3
 set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
 read_db $placed
 source $platform/setRC.tcl
-foreach mode {func shift capture mbist} {
+# read_sdc adds to the constraints already read, so each mode needs a session of its own
+# (MODE); the macro, supply and placement checks run with func
+set modes [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+foreach mode $modes {
   sta::redirect_string_begin
   read_sdc $constraints/$mode.sdc
   set messages [sta::redirect_string_end]
@@ -19,15 +22,11 @@ foreach mode {func shift capture mbist} {
     }
   }
 
-  # the scan inputs of unstitched scan flops stay unconstrained until the chains are stitched.
-  # -no_clock is left out: in shift mode it lists the register-port flops behind the test
-  # clock mux, which report_checks times on shift_clk0 all the same. Unclocked registers are
-  # judged by sign-off's constrained check.
+  # the scan inputs of unstitched scan flops stay unconstrained until the chains are stitched
   sta::redirect_string_begin
-  check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   set report [sta::redirect_string_end]
   set scan_inputs 0
-  set register_port 0
   foreach line [split $report "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string match "Warning: There are*" $line]} {
@@ -35,53 +34,53 @@ foreach mode {func shift capture mbist} {
     }
     if {[regexp {/(SCD|SCE)$} $line]} {
       incr scan_inputs
-    } elseif {$mode in {shift capture} && [regexp {^(s_axi_|u_regfile|u_clocking\.u_reg_reset|u_ingress\.status_clear_seen)} $line]} {
-      # with the test mode on, check_setup counts the register port behind the test clock mux
-      # as unclocked, although report_checks times its flops on the group-0 clock; listed as open
-      incr register_port
+    } elseif {$mode in {shift capture} && [regexp {^u_regfile/u_core_reset_sync\.stage.*/D$} $line]} {
+      # with the reset synchronizers bypassed in test mode this data input comes straight
+      # from rst_n, which has a set_max_delay and, as a reset pin, no input delay
+      puts "$mode: $line bounded by the rst_n maximum delay"
     } else {
       lappend failures "$mode: check_setup: $line"
     }
   }
   puts "$mode: $scan_inputs unstitched scan inputs left unconstrained"
-  if {$register_port > 0} {
-    puts "$mode: $register_port register-port endpoints reported unclocked or unconstrained by check_setup (open)"
-  }
 }
 
-# macros
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    lappend failures "macro [$inst getName] lies outside the core"
-  }
-  if {![$inst isFixed]} {
-    lappend failures "macro [$inst getName] is not fixed"
-  }
-}
-
-# supplies
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+# macros, supplies and placement, once with the func session
+if {"func" in $modes} {
+  # macros
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend failures "macro [$inst getName] lies outside the core"
+    }
+    if {![$inst isFixed]} {
+      lappend failures "macro [$inst getName] is not fixed"
     }
   }
-}
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    lappend failures "$net: $message"
-  }
-}
 
-# placement legality
-if {[catch {check_placement} message]} {
-  lappend failures "check_placement: $message"
+  # supplies
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      lappend failures "$net: $message"
+    }
+  }
+
+  # placement legality
+  if {[catch {check_placement} message]} {
+    lappend failures "check_placement: $message"
+  }
 }
 
 foreach failure [lrange $failures 0 49] {

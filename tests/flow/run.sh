@@ -12,7 +12,7 @@ status=0
 rm -rf $OUT/constraints
 cp -r constraints $OUT/constraints
 echo 'set_false_path -from [get_ports no_such_port]' >> $OUT/constraints/func.sdc
-if CONSTRAINTS_DIR=$OUT/constraints $OPENROAD flow/check_place.tcl > $OUT/unmatched.log 2>&1; then
+if MODE=func CONSTRAINTS_DIR=$OUT/constraints $OPENROAD flow/check_place.tcl > $OUT/unmatched.log 2>&1; then
   echo "unmatched constraint: check passes, but it must fail"
   status=1
 elif grep -q "^FAIL func: .*no_such_port" $OUT/unmatched.log; then
@@ -24,7 +24,7 @@ fi
 
 # floating supply
 $OPENROAD tests/flow/float_supply.tcl > $OUT/float_supply.build.log 2>&1 || status=1
-if PLACED_DB=$OUT/float_supply.odb $OPENROAD flow/check_place.tcl > $OUT/float_supply.log 2>&1; then
+if MODE=func PLACED_DB=$OUT/float_supply.odb $OPENROAD flow/check_place.tcl > $OUT/float_supply.log 2>&1; then
   echo "floating supply: check passes, but it must fail"
   status=1
 elif grep -q "^FAIL supply pin" $OUT/float_supply.log; then
