@@ -68,14 +68,14 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 183,034 synthesized, 196,789 placed
    * - P5
      - three lanes
-     - global placement and setup repair
-     - -7.85
-     - -8,760
-     -
+     - detailed placement, setup repair
+     - -7.95
+     - -8,527
+     - -0.46
      - not run
      - not run
      - 2.53
-     - 183,034 synthesized
+     - 183,034 synthesized, 196,805 placed
 
 S1: one lane alone
 ------------------
@@ -139,6 +139,8 @@ The determinant stage adds the three determinant rows, finds the leading one, sh
 P5: setup repair after placement
 --------------------------------
 
-``repair_timing`` on the worst endpoint alone (``-repair_tns 0``) took the slack from -9.91 to -7.85 ns and then stopped with RSZ-0062, 4,152 endpoints still failing. The next worst endpoints are the lanes' moment sums (``g_moment``) and the screen's column sums. Sizing and buffering cannot close a gap of this size.
+``repair_timing`` on the worst endpoint alone (``-repair_tns 0``) took the slack from -9.91 to -7.85 ns and then stopped with RSZ-0062, 4,152 endpoints still failing. After detailed placement the worst slack is -7.95 ns (TNS -8,527 ns) in func, capture and mbist, -3.14 ns in shift, and every mode passes setup at the fast corner (+1.18 ns func). Hold is -0.46 ns at the slow corner and -0.21 ns at the fast one before any hold repair. This is the flow as committed (``make place``); the placement check passes on it in all four modes. The next worst endpoints are the lanes' moment sums (``g_moment``) and the screen's column sums. Sizing and buffering cannot close a gap of this size.
 
-What follows: the solver's determinant, normalization and limit steps, and the lanes' and screen's accumulation stages, must be rebalanced so that no stage holds more than about 6 ns of logic within the fixed 14-cycle loop, and the lanes must shrink (narrower products, a shared solver) so that the channel is not filled end to end. Placed timing is therefore open at -7.85 ns against the target of -0.43 ns.
+The worst path after detailed placement is a lane's weight step (from ``weight_column`` through the residual, the normalization and the table look-up), with fanout repair adding two to four ``sg13g2_buf_1`` in series on each wide select (excerpt in ``runs/p5_timing_summary.txt``).
+
+What follows: the weight step, the solver's determinant, normalization and limit steps, and the lanes' and screen's accumulation stages, must be rebalanced so that no stage holds more than about 6 ns of logic within the fixed 14-cycle loop, the fanout repair must build trees rather than chains, and the lanes must shrink (narrower products, a shared solver) so that the channel is not filled end to end. Placed timing is therefore open at -7.85 ns against the target of -0.43 ns.
