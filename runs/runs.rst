@@ -143,4 +143,4 @@ P5: setup repair after placement
 
 The worst path after detailed placement is a lane's weight step (from ``weight_column`` through the residual, the normalization and the table look-up), with fanout repair adding two to four ``sg13g2_buf_1`` in series on each wide select (excerpt in ``runs/p5_timing_summary.txt``).
 
-What follows: the weight step, the solver's determinant, normalization and limit steps, and the lanes' and screen's accumulation stages, must be rebalanced so that no stage holds more than about 6 ns of logic within the fixed 14-cycle loop, the fanout repair must build trees rather than chains, and the lanes must shrink (narrower products, a shared solver) so that the channel is not filled end to end. Placed timing is therefore open at -7.85 ns against the target of -0.43 ns.
+What follows: the weight step, the solver's determinant, normalization and limit steps, and the lanes' and screen's accumulation stages, must be rebalanced so that no stage holds more than about 6 ns of logic within the fixed 14-cycle loop, the fanout repair must build trees rather than chains, and the lanes must shrink (narrower products, a shared solver) so that the channel is not filled end to end. Placed timing is therefore open at -7.95 ns against the target of -0.43 ns.
