@@ -124,7 +124,7 @@ Fix: synthesis runs ``synth`` without its own ABC pass (``SYNTH_ARGS = -noabc``)
 P4: delay-oriented mapping
 --------------------------
 
-With ``SYNTH_ARGS = -noabc`` and ``ABC_AREA = 0`` the netlist grew by 1% to 183,034 cells and the standard-cell area by 10%. The prefix adders survived, and setup at the slow corner improved from -12.97 to -9.91 ns. The fast corner now passes setup in every mode (+0.66 ns func, +3.87 ns shift); shift at the slow corner is -3.14 ns. The worst path is now logic depth inside one cycle of the solver, not an adder chain::
+With ``SYNTH_ARGS = -noabc`` and ``ABC_AREA = 0`` the netlist grew by 1% to 183,034 cells and the standard-cell area by 10%, so the floorplan grew to a die of 5131.68 x 1300.32 um (core 5111.52 x 1277.64 um) at 52%. The prefix adders survived, and setup at the slow corner improved from -12.97 to -9.91 ns. The fast corner now passes setup in every mode (+0.66 ns func, +3.87 ns shift); shift at the slow corner is -3.14 ns. The worst path is now logic depth inside one cycle of the solver, not an adder chain::
 
     Startpoint: gen_lane[1].u_lane/u_solve/det_rows[4]$_DFF_P_
       0.75    0.75 ^ .../det_rows[4]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
