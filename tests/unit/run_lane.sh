@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds the screen and fit lane testbench with Verilator and runs it on the window vectors.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Builds the top-level smoke testbench with Verilator and runs it on generated cases.
-# Usage: [LANES=n] [SIM_ARGS="..."] tests/unit/run_top.sh [case ...]   (default: every case with an out.hex)
+# usage: [LANES=n] [SIM_ARGS="..."] tests/unit/run_top.sh [case ...]   (default: every case with an out.hex)
 # Bench options: +ready=N (out_ready high in N of 16 cycles), +seed=N, +commit_at=N, +reset_at=N, +mbist
 set -euo pipefail
 
