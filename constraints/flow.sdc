@@ -8,6 +8,7 @@ source $constraints/clocks.tcl
 set pixel_input_clock clk
 set pixel_output_clock clk
 set register_clock reg_clk
+set register_budget 8.5
 set scan_clocks {clk clk clk clk}
 source $constraints/ports.tcl
 

@@ -18,6 +18,7 @@ set_disable_timing -from A1 -to X [get_cells -hierarchical *u_reg_clock_mux*]
 set pixel_input_clock clk
 set pixel_output_clock clk
 set register_clock reg_clk
+set register_budget 8.5
 set scan_clocks {clk clk clk clk}
 source $constraints/ports.tcl
 

@@ -26,9 +26,9 @@ set axi_inputs [get_ports -filter "direction == input" s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
 set outside [at_mean_arrival $register_clock]
 set_input_delay {*}$outside -min 0.0 $axi_inputs
-set_input_delay {*}$outside -max 8.5 $axi_inputs
+set_input_delay {*}$outside -max $register_budget $axi_inputs
 set_output_delay {*}$outside -min 0.0 $axi_outputs
-set_output_delay {*}$outside -max 8.5 $axi_outputs
+set_output_delay {*}$outside -max $register_budget $axi_outputs
 
 # test access port
 set outside [at_mean_arrival tck]

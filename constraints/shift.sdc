@@ -32,6 +32,7 @@ foreach gate [get_pins -hierarchical *u_clocking*gen_group*/GCLK] {
 set pixel_input_clock shift_clk0
 set pixel_output_clock shift_clk1
 set register_clock shift_clk0
+set register_budget 8.5
 set scan_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}
 source $constraints/ports.tcl
 

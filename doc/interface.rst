@@ -132,7 +132,9 @@ Pixel stream
 
 A frame is ``FRAME_HEIGHT`` lines of ``FRAME_WIDTH`` pixels (640 by 480 after reset). The block keeps its own column and line counters. They alone decide the position of a pixel; the markers are only checked. A pixel accepted at column 0 of line 0 must carry ``in_sof``, the last pixel of each line ``in_eol``, and the last pixel of the frame ``in_eof`` as well. A marker that is missing where the counters expect it, or present where they do not, sets the matching STATUS bit and is otherwise ignored. Short and long lines therefore shift the following pixels to the positions that the counters give them.
 
-Every accepted pixel leaves the block exactly once, in the same order, at the position that the counters gave it, with ``out_sof``, ``out_eol`` and ``out_eof`` set from that position. The output runs about two lines behind the input. After the last pixel of a frame is accepted, the block finishes that frame on its own (a drain of ``2 x FRAME_WIDTH + 2`` slots), whether or not the next frame has started. The pixels of the next frame are accepted during the drain at the full rate.
+After a core reset the block takes no position from the stream until a frame starts. Pixels are accepted at the full rate and dropped, unchecked and without output, until one carries ``in_sof``. That pixel is column 0 of line 0 and starts the counters. An upstream source that was cut off in mid-frame by the reset therefore costs the rest of that frame and nothing later. A marker mismatch in a running frame does not restart the counters, so a source that has lost its place is brought back by a core reset.
+
+Every accepted pixel leaves the block exactly once, in the same order, at the position that the counters gave it, with ``out_sof``, ``out_eol`` and ``out_eof`` set from that position. The output runs about two lines behind the input. A core reset discards the output of the frame that it cuts, so the output resumes with ``out_sof`` on the first pixel of the first frame after the reset. A downstream formatter must be reset with the block or drop pixels until ``out_sof``. After the last pixel of a frame is accepted, the block finishes that frame on its own (a drain of ``2 x FRAME_WIDTH + 2`` slots), whether or not the next frame has started. The pixels of the next frame are accepted during the drain at the full rate.
 
 The block works in slots of S core cycles, where S = ceil(32 / LANES). It accepts at most one pixel and issues at most one window a slot, so the sustained input and output rate is one pixel every S cycles. With back-to-back frames and ``out_ready`` held high the rate is exactly one pixel every S cycles. ``in_ready`` is high while the two-entry input buffer has room, so a burst of two pixels is accepted at once. When ``out_ready`` is low long enough, the output buffer fills, the slot engine stops, and ``in_ready`` falls. No pixel is lost or duplicated under any pattern of ``in_valid`` and ``out_ready``. ``out_valid`` stays high and the output signals stay stable until ``out_ready`` is high.
 
@@ -314,13 +316,15 @@ Resets
    * - reset
      - effect
    * - ``rst_n`` alone
-     - The pixel path is flushed: counters, input and output buffers, line-bank control, window, lanes and egress return to idle, ``in_ready`` and ``out_valid`` go low, and pixels in flight are lost. STATUS clears. Registers keep their values; a pending COMMIT is cleared, and the first frame after the reset loads all settings. The memory BIST status clears.
+     - The pixel path is flushed: counters, input and output buffers, line-bank control, window, lanes and egress return to idle, ``in_ready`` and ``out_valid`` go low, and pixels in flight are lost. Pixels are then dropped until one carries ``in_sof``. STATUS clears. Registers keep their values; a pending COMMIT is cleared, and the first frame after the reset loads all settings. The memory BIST status clears.
    * - ``reg_rst_n`` alone
-     - All registers return to their reset values, including CTRL.COMMIT. AXI ready and valid outputs go low. The pixel path continues on its shadow and pending copies.
+     - All registers return to their reset values, including CTRL.COMMIT. AXI ready and valid outputs go low at once. The settings and COMMIT are reset on the second ``reg_clk`` edge after ``reg_rst_n`` falls and stay reset for two cycles after its synchronized release, during which no request is taken. The pixel path continues on its shadow and pending copies.
    * - ``trst_n`` alone
      - The TAP goes to Test-Logic-Reset and the instruction register to IDCODE. Scan and BIST selects fall, so ``trst_n`` must be applied only while ``rst_n`` is low.
 
-In the first ``clk`` cycle after the core reset's synchronized release, ``in_ready`` can already be high; a pixel offered in the cycle after ``rst_n`` rises waits with ``in_valid`` high and is accepted without loss. Likewise an AXI request offered in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is held by its valid signal until the slave takes it.
+In the first ``clk`` cycle after the core reset's synchronized release, ``in_ready`` can already be high; a pixel offered in the cycle after ``rst_n`` rises waits with ``in_valid`` high and is accepted without loss. The settings and COMMIT are reset synchronously to ``reg_clk``, which is timed with ``clk``. A capture in the core therefore sees either the whole set from before the reset or the whole reset set, never a mixture. A frame whose first pixel was captured before the reset keeps its captured set, including the part that the window unit applies later.
+
+Likewise an AXI request offered in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is held by its valid signal until the slave takes it.
 
 Test access port
 ----------------

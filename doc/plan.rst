@@ -17,7 +17,7 @@ For each input pixel with depth D and wrapped phases P1 and P2, using the frame'
 - wrapped error ``e_k = (P_k - p_k) mod 4096``, then ``e_k - 4096`` where ``e_k >= 2048``
 - residual ``Q = |e_1| + |e_2|``, 0 to 4096
 
-The line banks store depth, amplitude and Q of every pixel.
+The line banks store depth, amplitude and Q of every pixel. Q never marks a pixel invalid. It raises the weight index of a neighbour in both reweighted passes, so a neighbour whose two frequencies disagree counts less in the fit. A window that is not a candidate is kept whatever its residuals.
 
 Window
 ~~~~~~
@@ -58,7 +58,7 @@ With weights of at most 15, S0 is at most 360, every cofactor fits in 21 signed 
 Screen
 ~~~~~~
 
-The screen solves with ``w_i = V_i`` (the centre excluded) and gives the start plane ``(a0, b0, c0)``. The window is a candidate when ``norm(|a0| + |b0|) > GRAD_THRESH`` or ``norm(|c0|) > EDGE_THRESH``.
+The screen solves with ``w_i = V_i`` (the centre excluded) and gives the start plane ``(a0, b0, c0)``. The window is a candidate when ``norm(|a0| + |b0|) > GRAD_THRESH`` or ``norm(|c0|) > EDGE_THRESH``. Depths are relative to the centre, so ``c0`` is the centre's distance from the unweighted plane of its neighbours, and the second test flags an isolated flying pixel on a flat surface (neighbours at 1000 and a centre at 1800 give ``c0 = -3200``).
 
 Reweighted passes
 ~~~~~~~~~~~~~~~~~
@@ -137,7 +137,7 @@ Units
      - work
    * - ingress
      - ``krems_ingress``
-     - input handshake with a two-entry buffer, slot pacing, column and line counters, marker checks, frame-group shadow
+     - input handshake with a two-entry buffer, slot pacing, column and line counters, marker checks, drop until ``in_sof`` after a core reset, frame-group shadow
    * - residual
      - ``krems_residual``
      - phase residual Q of each pixel
@@ -255,6 +255,8 @@ Timing budgets
    * - ``tdo``, launched on the falling edge of ``tck``
      - 20 ns
      - 50 - 25 - 20 - 0.5 = 4.5 ns
+
+In capture the register port runs on the core clock, and the tester drives and strobes its pins like the scan pins, with 40% of the core period outside. No timing exception is needed for it.
 
 Port budgets count from the mean clock arrival at the registers, so the clock tree's insertion delay is part of the budget inside the block. A core tree rooted at the centre keeps the longest insertion near 1.8 mm of wire.
 

@@ -31,6 +31,8 @@ ADDR_CTRL = 0x000
 ADDR_STATUS = 0x004
 ADDR_CONFIG = 0x008
 ADDR_WEIGHT = 0x040
+# register-port reset as an entry of the write list, outside the address map
+REG_RESET = 0xFFFF
 
 SETTING_REGISTERS = {
     0x010: ("phase_scale1", 0xFFFF),
@@ -282,7 +284,10 @@ class Frame:
 
 def run_stream_detail(pixels, writes):
     """Returns (outputs, responses, status): one dict per output pixel, the
-    response of every register write, and the final STATUS bits."""
+    response of every register write, and the final STATUS bits. The stream
+    starts from a core reset, so pixels ahead of the first in_sof are dropped.
+    A write whose address is REG_RESET resets the register port and has no
+    response."""
     registers = RegisterFile()
     schedule = sorted(range(len(writes)), key=lambda k: writes[k][0])
     schedule = [writes[k] for k in schedule]
@@ -293,6 +298,7 @@ def run_stream_detail(pixels, writes):
     first_frame = True
     line = column = 0
     release_index = None
+    waiting = True
 
     for index, pixel in enumerate(pixels):
         # the commit stays pending until the first window of its frame is issued
@@ -302,10 +308,19 @@ def run_stream_detail(pixels, writes):
 
         while next_write < len(schedule) and schedule[next_write][0] <= index:
             _, address, data = schedule[next_write]
-            responses.append(registers.write(address, data))
+            if address == REG_RESET:
+                registers.settings = Settings()
+                registers.commit = False
+                release_index = None
+            else:
+                responses.append(registers.write(address, data))
             next_write += 1
 
         sof, eol, eof, depth, amplitude, phase1, phase2 = pixel
+        if waiting:
+            if not sof:
+                continue
+            waiting = False
         if line == 0 and column == 0:
             if registers.commit or first_frame:
                 shadow = copy.deepcopy(registers.settings)
@@ -345,7 +360,8 @@ def run_stream_detail(pixels, writes):
         raise ValueError("stream ends inside a frame, so its last windows are never issued")
     while next_write < len(schedule):
         _, address, data = schedule[next_write]
-        responses.append(registers.write(address, data))
+        if address != REG_RESET:
+            responses.append(registers.write(address, data))
         next_write += 1
 
     outputs = []

@@ -83,7 +83,74 @@ def check_residual_wrap():
     assert model.residual(16383, 0, (3777 + 2049) % 4096, 0, 11185) == 2047
 
 
-CHECKS = [check_flat_plane, check_sloped_plane, check_flying_on_step, check_singular_window, check_residual_wrap]
+def check_isolated_flying():
+    # 24 neighbours on a flat surface at 1000 and a centre at 1800: the start plane has zero slopes,
+    # but c0 is the centre's distance from it, so the window is a candidate through EDGE_THRESH
+    depths = [1000] * 25
+    depths[model.CENTRE] = 1800
+    result = model.classify_window(window(depths, amplitude=40), model.Settings())
+    assert result["plane0"] == (False, 0, 0, -3200)
+    assert result["candidate"]
+    assert result["plane2"] == (False, 0, 0, -3200)
+    assert result["t"] == 800
+    assert result["cls"] == 2
+    assert result["depth"] == 1000
+
+
+def check_residual_weights():
+    # the window of check_flying_on_step, once with matching phases and once half a turn off
+    depths = [1100 if dx == 2 else 1000 for dx, dy in model.OFFSETS]
+    depths[model.CENTRE] = 1050
+    settings = model.Settings(edge_thresh=8, fly_thresh=20)
+    matching = model.classify_window(window(depths), settings)
+    pixels = [(valid, depth, amplitude, 4096) for valid, depth, amplitude, _ in window(depths)]
+    wrong = model.classify_window(pixels, settings)
+    assert matching["cls"] == 2
+    assert wrong["weights1"] == [0] * 25
+    assert wrong["cls"] == 3
+
+    # a flat window is no candidate, so its residuals change nothing
+    flat = [(valid, depth, amplitude, 4096) for valid, depth, amplitude, _ in window([1000] * 25)]
+    assert model.classify_window(flat, settings)["cls"] == 0
+
+
+def stream_frame(width, height, depth_at, first=True):
+    pixels = []
+    for y in range(height):
+        for x in range(width):
+            pixels.append([int(first and x == 0 and y == 0), int(x == width - 1),
+                           int(x == width - 1 and y == height - 1), depth_at(x, y), 40, 0, 0])
+    return pixels
+
+
+def check_drop_until_sof():
+    width, height = 8, 5
+    geometry = [(0, 0x018, width), (0, 0x01C, height), (0, model.ADDR_CTRL, 1)]
+    whole = stream_frame(width, height, lambda x, y: 2000 + 7 * x + 5 * y + 300 * (x == 4 and y == 2))
+    cut = stream_frame(width, height, lambda x, y: 900 + x)[13:]
+    alone = model.run_stream(whole, geometry)
+    after_cut = model.run_stream(cut + whole, [(0, 0x018, width), (0, 0x01C, height), (0, model.ADDR_CTRL, 1)])
+    assert len(after_cut) == width * height
+    assert after_cut == alone
+
+
+def check_reg_reset_between_copies():
+    width, height = 8, 5
+    frame = stream_frame(width, height, lambda x, y: 2000 + 40 * x + 300 * (x == 4 and y == 2))
+    writes = [(0, 0x018, width), (0, 0x01C, height), (0, model.ADDR_CTRL, 1)]
+    changes = [(len(frame), 0x030, 2), (len(frame), 0x034, 1), (len(frame), 0x038, 4),
+               (len(frame), model.ADDR_CTRL, 1)]
+    stream = frame + frame + frame
+    plain = model.run_stream(stream, writes + changes)
+    reset = model.run_stream(stream, writes + changes + [(len(frame) + 3, model.REG_RESET, 0)])
+    unchanged = model.run_stream(stream, writes)
+    size = width * height
+    assert plain[size:2 * size] != unchanged[size:2 * size]
+    assert reset == plain
+
+
+CHECKS = [check_isolated_flying, check_residual_weights, check_drop_until_sof, check_reg_reset_between_copies,
+          check_flat_plane, check_sloped_plane, check_flying_on_step, check_singular_window, check_residual_wrap]
 
 
 @pytest.mark.parametrize("check", CHECKS, ids=lambda check: check.__name__)

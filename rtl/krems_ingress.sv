@@ -93,8 +93,22 @@ module krems_ingress #(
     phase2: in_phase2
   };
 
+  // After a core reset, pixels are dropped until one carries sof, so a source
+  // cut off in mid-frame never shifts the counters of later frames.
+  logic waiting;
+  logic drop;
+
   assign push = in_valid && in_ready;
-  assign pop = pixel_accept;
+  assign drop = waiting && (count != 2'd0) && !buffer[0].sof;
+  assign pop = pixel_accept || drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b1;
+    end else if ((count != 2'd0) && buffer[0].sof) begin
+      waiting <= 1'b0;
+    end
+  end
 
   logic [1:0] count_next;
 
@@ -153,7 +167,7 @@ module krems_ingress #(
     if (!rst_n) begin
       pixel_accept <= 1'b0;
     end else begin
-      pixel_accept <= slot_last && !mbist_busy && (count_next != 2'd0) && credit_available
+      pixel_accept <= slot_last && !mbist_busy && !waiting && (count_next != 2'd0) && credit_available
                       && pixel_allowed;
     end
   end

@@ -91,6 +91,20 @@ module krems_regfile #(
     return value;
   endfunction
 
+  // settings reset
+  // The settings and COMMIT take the reset on a clock edge, because the core
+  // captures them on clk edges and must never see a partly reset set. No
+  // request is taken until they are out of reset, which holds because rst_n
+  // comes from the reset synchronizer and is low for two edges at least.
+  logic settings_rst_n;
+
+  krems_sync u_settings_reset (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (settings_rst_n)
+  );
+
   // write channel
   logic write_ready;
   logic write_taken;
@@ -103,7 +117,7 @@ module krems_regfile #(
     if (!rst_n) begin
       write_ready <= 1'b0;
     end else begin
-      write_ready <= !write_ready && !s_axi_bvalid && s_axi_awvalid && s_axi_wvalid;
+      write_ready <= settings_rst_n && !write_ready && !s_axi_bvalid && s_axi_awvalid && s_axi_wvalid;
     end
   end
 
@@ -173,8 +187,8 @@ module krems_regfile #(
   end
 
   // settings
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!settings_rst_n) begin
       phase_scale1 <= 16'd6711;
       phase_scale2 <= 16'd11185;
       frame_width <= 10'd640;
@@ -229,18 +243,22 @@ module krems_regfile #(
 
   // the core toggles commit_ack once for every capture. A commit written in the
   // cycle of a toggle stays pending, so the next frame takes it.
+  always_ff @(posedge clk) begin
+    if (!settings_rst_n) begin
+      commit_request <= 1'b0;
+    end else if (commit_write) begin
+      commit_request <= 1'b1;
+    end else if (ack_toggle || core_in_reset) begin
+      commit_request <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_seen <= 1'b0;
-      commit_request <= 1'b0;
       status_clear <= 3'b000;
     end else begin
       ack_seen <= commit_ack;
-      if (commit_write) begin
-        commit_request <= 1'b1;
-      end else if (ack_toggle || core_in_reset) begin
-        commit_request <= 1'b0;
-      end
       if (write_taken && write_index == 10'd1 && s_axi_wstrb[0]) begin
         status_clear <= s_axi_wdata[2:0];
       end else begin
@@ -265,7 +283,7 @@ module krems_regfile #(
       s_axi_rresp <= OKAY;
       s_axi_rdata <= 32'd0;
     end else begin
-      read_ready <= !read_ready && !s_axi_rvalid && s_axi_arvalid;
+      read_ready <= settings_rst_n && !read_ready && !s_axi_rvalid && s_axi_arvalid;
       if (read_taken) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp <= is_listed(read_index) ? OKAY : DECERR;

@@ -451,22 +451,25 @@ module regfile_tb #(
     #(PERIOD - 4ns);
     rst_n = 1'b0;
     #1ns;
-    check("reset drops ready and valid", !awready && !wready && !bvalid && !arready && !rvalid && !commit_request);
+    check("reset drops ready and valid", !awready && !wready && !bvalid && !arready && !rvalid);
+    check("commit kept until a clock edge", commit_request);
     awvalid = 1'b0;
     arvalid = 1'b0;
-    tick();
+    repeat (2) tick();
     rst_n = 1'b1;
+    repeat (3) tick();
+    check("commit cleared by the reset", !commit_request);
     for (int i = 0; i < 32; i++) begin
       expect_read(12'(4 * i), listed[i] ? (i == 1 ? 32'h5 : reset_value[i]) : 32'd0, listed[i] ? OKAY : DECERR);
     end
 
-    // requests in the first cycle after reset
+    // requests in the first cycle after reset, which is low for two edges as the synchronizer gives it
     rst_n = 1'b0;
-    tick();
+    repeat (2) tick();
     rst_n = 1'b1;
     expect_read(12'h018, 32'd640, OKAY);
     rst_n = 1'b0;
-    tick();
+    repeat (2) tick();
     rst_n = 1'b1;
     expect_write(12'h000, 32'h1, 4'b1111, OKAY);
     repeat (3) tick();
