@@ -11,11 +11,12 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
-# The RTL writes its wide adders as prefix networks. Yosys's own ABC pass and
-# the flow's area script rebuild them as ripple chains (placement run P3), so
-# synth runs without ABC and the final mapping uses the delay script.
+# The RTL writes its wide adders as prefix networks, which Yosys's own ABC
+# pass rebuilds as ripple chains (placement run P3), so synth runs without it.
+# The flow's area script then maps against the clock period and gave faster
+# logic than its speed script (run P6).
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 
 # map against the slow corner, where the block is signed off

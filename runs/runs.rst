@@ -76,6 +76,16 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - not run
      - 2.53
      - 183,034 synthesized, 196,805 placed
+   * - P6
+     - three lanes, restart at in_sof, synchronous settings reset
+     - detailed placement, setup repair
+     - -7.51
+     - -6,723
+     - -0.44
+     - not run
+     - not run
+     - 2.39
+     - 186,024 synthesized
 
 S1: one lane alone
 ------------------
@@ -144,3 +154,35 @@ P5: setup repair after placement
 The worst path after detailed placement is a lane's weight step (from ``weight_column`` through the residual, the normalization and the table look-up), with fanout repair adding two to four ``sg13g2_buf_1`` in series on each wide select (excerpt in ``runs/p5_timing_summary.txt``).
 
 What follows: the weight step, the solver's determinant, normalization and limit steps, and the lanes' and screen's accumulation stages, must be rebalanced so that no stage holds more than about 6 ns of logic within the fixed 14-cycle loop, the fanout repair must build trees rather than chains, and the lanes must shrink (narrower products, a shared solver) so that the channel is not filled end to end. Placed timing is therefore open at -7.95 ns against the target of -0.43 ns.
+
+P6: the flow's area script for ABC
+----------------------------------
+
+The stage notes for this kit report that the flow's ABC area script (``strash; dch; map -B 0.9`` with the clock period as delay target, then buffering and sizing) gives faster logic than its speed script once Yosys runs without its own ABC pass. P3 had changed both settings at once, so the area script alone was never tried on ``-noabc`` synthesis. Run P6 repeats P5 with ``ABC_AREA = 1`` and the RTL of this run (the ingress restart and the register-port reset, which add a few flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P5 (speed script)
+     - P6 (area script)
+   * - synthesized cells
+     - 183,034
+     - 186,024
+   * - standard-cell area at the floorplan, with tie cells (mm2)
+     - 2.44
+     - 2.25
+   * - standard-cell area after detailed placement (mm2)
+     - 2.53
+     - 2.39
+   * - core (um)
+     - 5111.52 x 1277.64
+     - 4968.48 x 1243.62
+   * - buffers from ``repair_design``
+     - 17,008
+     - 10,984
+   * - WNS / TNS after detailed placement (ns)
+     - -7.95 / -8,527
+     - -7.51 / -6,723
+
+The adders kept their prefix structure. The flow now uses the area script. Failing endpoints by unit after P6 (worst slack in ns, from ``find_timing_paths`` on the placed database): lanes -7.51 (solver -7.18), screen -4.36 (its solver -3.54), window -2.89, line banks -2.33, egress -1.92, register port -1.71, ingress -1.18. Outside the lanes and the screen the paths are short in logic but carry chains of ``sg13g2_buf_1`` from fanout repair (the kit's libraries limit every net to a fanout of 8) and no sizing, because ``repair_timing`` was held to the worst endpoint. Both are open.
