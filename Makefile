@@ -17,7 +17,7 @@ MODES = func shift capture mbist
 # one OpenROAD run at a time, each on NUM_CORES threads
 .NOTPARALLEL:
 
-.PHONY: synth floorplan place report route-estimate check-floorplan test-floorplan check-place test-flow-checks ci clean
+.PHONY: synth floorplan place report route-estimate check-floorplan test-floorplan check-place test-flow-checks fourstate ci clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_5_pdn.odb
@@ -79,6 +79,11 @@ check-floorplan: $(BUILD)/3_2_detail_place.odb
 test-floorplan: $(BUILD)/3_2_detail_place.odb
 	tests/floorplan/run.sh
 
+# four-state reset check on the synthesized netlist, and its self-test
+fourstate: $(BUILD)/synth.v
+	tests/fourstate/run.sh $(BUILD)/synth.v
+	SELFTEST=1 tests/fourstate/run.sh $(BUILD)/synth.v
+
 clean:
 	rm -rf $(BUILD)
 
@@ -94,5 +99,5 @@ ci:
 	python3 -m pytest -q model/test_model.py
 	signoff run signoff/krems_fpf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
 	$(MAKE) place
-	$(MAKE) check-place check-floorplan test-floorplan test-flow-checks
+	$(MAKE) check-place check-floorplan test-floorplan test-flow-checks fourstate
 	signoff run signoff/krems_fpf.toml --early $(BUILD)/3_2_detail_place.odb --out build/signoff/early
