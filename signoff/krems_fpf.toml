@@ -36,3 +36,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the rtl ties scan_out low"
+
+# review finding R7: a macro that ignores the bit mask must fail memory BIST
+[[fault]]
+patch = "tests/faults/sram_ignores_mask.patch"
+fails = "bench:run/test=mbist"
