@@ -17,11 +17,19 @@ set_disable_timing -from A0 -to X [get_cells -hierarchical *u_reg_clock_mux*]
 set pixel_input_clock clk
 set pixel_output_clock clk
 set register_clock clk
-# The tester drives and strobes the register-port pins like the scan pins in
-# capture, with 40% of the core period outside the block.
-set register_budget [expr {0.4 * [get_property [get_clocks clk] period]}]
+set register_budget 8.5
 set scan_clocks {clk clk clk clk}
 source $constraints/ports.tcl
 
 set bist_clock clk
 source $constraints/crossings.tcl
+
+# register port under scan
+# In scan mode the register file runs on the core clock, while the register-port
+# pins keep their reg_clk budget. This holds because the tester applies these
+# pins before the shift and holds them through capture, and strobes the outputs
+# before the capture edge.
+set_multicycle_path -setup 2 -from $axi_inputs -to [get_clocks clk]
+set_multicycle_path -hold 1 -from $axi_inputs -to [get_clocks clk]
+set_multicycle_path -setup -start 2 -from [get_clocks clk] -to $axi_outputs
+set_multicycle_path -hold -start 1 -from [get_clocks clk] -to $axi_outputs

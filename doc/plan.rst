@@ -256,7 +256,7 @@ Timing budgets
      - 20 ns
      - 50 - 25 - 20 - 0.5 = 4.5 ns
 
-In capture the register port runs on the core clock, and the tester drives and strobes its pins like the scan pins, with 40% of the core period outside. No timing exception is needed for it.
+In capture the register port runs on the core clock while its pins keep the ``reg_clk`` budget. The tester applies them before the shift and holds them through the capture cycle, so the paths from and to these pins take two core cycles in that mode.
 
 Port budgets count from the mean clock arrival at the registers, so the clock tree's insertion delay is part of the budget inside the block. A core tree rooted at the centre keeps the longest insertion near 1.8 mm of wire.
 
