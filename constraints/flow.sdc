@@ -15,6 +15,12 @@ source $constraints/ports.tcl
 set bist_clock clk
 source $constraints/crossings.tcl
 
+# transition
+# The kit's own limit is 2.5 ns, which let fanout repair leave weak buffers on
+# long wires with 1.5 to 2.2 ns edges (run P7). The flow holds every net to
+# 0.75 ns instead; sign-off keeps the kit's limit.
+set_max_transition 0.75 [current_design]
+
 # test selects into the core
 # test_mode and mbist_select change only while the core is held in reset. They
 # are bounded to one core period so that their wide fanout stays buffered.

@@ -73,7 +73,6 @@ module krems_egress #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
   logic                    load_output;
-  logic                    bypass;
   logic                    store_push;
   logic                    store_pop;
   logic                    store_clk;
@@ -85,9 +84,10 @@ module krems_egress #(
     class_code: result_class
   };
 
+  // Every result passes through the store, so out_ready reaches only the
+  // output register's load and never the store's clock gate.
   assign load_output = !out_valid || out_ready;
-  assign bypass = result_valid && load_output && (count == '0);
-  assign store_push = result_valid && !bypass;
+  assign store_push = result_valid;
   assign store_pop = load_output && (count != '0);
 
   krems_clock_gate u_store_gate (
@@ -128,15 +128,13 @@ module krems_egress #(
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (load_output) begin
-      out_valid <= store_pop || bypass;
+      out_valid <= store_pop;
     end
   end
 
   always_ff @(posedge clk) begin
     if (store_pop) begin
       outgoing <= store[read_pointer];
-    end else if (bypass) begin
-      outgoing <= incoming;
     end
   end
 

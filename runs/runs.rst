@@ -86,6 +86,16 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - not run
      - 2.39
      - 186,024 synthesized
+   * - P7
+     - as P6
+     - global placement and repair, flow transition limit 0.75 ns
+     - -5.76
+     - -3,081
+     - not run
+     - not run
+     - not run
+     - 2.46
+     - 186,024 synthesized
 
 S1: one lane alone
 ------------------
@@ -186,3 +196,41 @@ The stage notes for this kit report that the flow's ABC area script (``strash; d
      - -7.51 / -6,723
 
 The adders kept their prefix structure. The flow now uses the area script. Failing endpoints by unit after P6 (worst slack in ns, from ``find_timing_paths`` on the placed database): lanes -7.51 (solver -7.18), screen -4.36 (its solver -3.54), window -2.89, line banks -2.33, egress -1.92, register port -1.71, ingress -1.18. Outside the lanes and the screen the paths are short in logic but carry chains of ``sg13g2_buf_1`` from fanout repair (the kit's libraries limit every net to a fanout of 8) and no sizing, because ``repair_timing`` was held to the worst endpoint. Both are open.
+
+P7: weak buffers on long wires
+------------------------------
+
+Outside the lanes and the screen, the failing paths of P6 hold 10 to 15 cells, but single-strength buffers and gates drive wires of up to 0.25 pF with edges of 1.5 to 2.2 ns, all within the kit's 2.5 ns limit, so ``repair_design`` had no reason to change them. A window path from P6::
+
+    Startpoint: u_window/operation_read$_DFFE_PN0P_
+      0.25  1.58  1.42   6.79 ^ u_window/fanout22425/X (sg13g2_buf_1)
+      0.16  2.23  1.90   9.64 v u_window/_09153_/Y (sg13g2_nand3_1)
+    -2.89   slack (VIOLATED)
+
+Three variants of the placement stage were run from the P6 floorplan database, each judged after global placement and repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - WNS (ns)
+     - TNS (ns)
+     - note
+   * - P6 as committed
+     - -7.45
+     - -6,555
+     - before detailed placement
+   * - ``repair_timing`` on every endpoint (``-repair_tns 100``), 14 minutes
+     - -5.90
+     - -5,946
+     - window, egress, register port and ingress paths unchanged; 677 cells upsized
+   * - ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred from fanout repair
+     - -14.13
+     - -31,997
+     - larger buffers, same chains; dropped
+   * - transition limit of 0.75 ns in the flow constraints
+     - -5.76
+     - -3,081
+     - window, ingress and line banks pass; 2,025 cells resized, 15,497 buffers
+
+The flow constraints now hold every net to 0.75 ns (sign-off keeps the kit's limit). Failing endpoints by unit after the last variant (worst slack in ns): lanes -5.76 (solvers -5.59), screen -3.43 (its solver -4.69), egress -1.44, register port -1.00. The egress path runs from ``out_ready`` through the bypass select into the store's clock-gate enable and the output register. The egress now writes every result into its store and loads the output register only from there, so ``out_ready`` reaches only the output register's load (one cycle more of latency, same capacity; the testbench passes).
