@@ -171,7 +171,9 @@ module krems_regfile #(
     end
   end
 
-  assign write_setting = write_taken && is_setting(write_index) && !commit_request && !range_error;
+  // The range check is applied only to the geometry, so that the wide enable of
+  // the other settings does not wait for its comparators.
+  assign write_setting = write_taken && is_setting(write_index) && !commit_request;
 
   // write response
   always_ff @(posedge clk or negedge rst_n) begin
@@ -205,8 +207,16 @@ module krems_regfile #(
       case (write_index)
         10'd4: phase_scale1 <= (phase_scale1 & kept[15:0]) | written[15:0];
         10'd5: phase_scale2 <= (phase_scale2 & kept[15:0]) | written[15:0];
-        10'd6: frame_width <= width_merged[9:0];
-        10'd7: frame_height <= height_merged[9:0];
+        10'd6: begin
+          if (!range_error) begin
+            frame_width <= width_merged[9:0];
+          end
+        end
+        10'd7: begin
+          if (!range_error) begin
+            frame_height <= height_merged[9:0];
+          end
+        end
         10'd8: amp_min <= (amp_min & kept[11:0]) | written[11:0];
         10'd9: min_valid <= (min_valid & kept[4:0]) | written[4:0];
         10'd10: norm_shift <= (norm_shift & kept[4:0]) | written[4:0];
