@@ -69,8 +69,38 @@ module krems_fit_lane #(
     end
   end
 
+  // controls, registered a cycle ahead and copied by group of loads
+  logic busy_next;
+
+  assign busy_next = start || (busy && (count != 5'd31));
+
+  logic [2:0]  idle;
+  logic [16:0] pass_two;
+  logic [5:0]  column_zero;
+  logic [9:0]  first_weight;
+  logic        centre_weight;
+
+  // keep stops synthesis from merging the copies back into one flop
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle <= '1;
+      pass_two <= '0;
+      column_zero <= '1;
+      first_weight <= '0;
+      centre_weight <= 1'b0;
+    end else begin
+      idle <= {3{!busy_next}};
+      pass_two <= {17{busy && (count >= 5'd14) && (count <= 5'd18)}};
+      column_zero <= {6{!busy_next || (busy && (count == 5'd14))}};
+      first_weight <= {10{start || (busy && (count == 5'd15))}};
+      centre_weight <= busy && ((count == 5'd2) || (count == 5'd17));
+    end
+  end
+
+  // a load while idle is overwritten in cycle 0, the only idle cycle that reaches the next cycle
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (idle[0]) begin
       centre_depth <= bus_centre_depth;
       centre_amplitude <= bus_centre_amplitude;
       flags <= bus_flags;
@@ -80,8 +110,12 @@ module krems_fit_lane #(
   // the fit datapath runs on its own clock, only for windows that need the passes
   logic gate_enable;
   logic clk_fit;
+  logic store_enable;
+  logic clk_store;
 
   assign gate_enable = start ? start_fit : (busy && fit && (count <= 5'd30));
+  assign store_enable = start ? start_fit
+                              : (busy && fit && ((count <= 5'd4) || ((count >= 5'd15) && (count <= 5'd19))));
 
   krems_clock_gate u_gate (
     .clk_in      (clk),
@@ -90,33 +124,49 @@ module krems_fit_lane #(
     .clk_out     (clk_fit)
   );
 
-  // column store, rotated once more for the second pass
+  krems_clock_gate u_store_gate (
+    .clk_in      (clk),
+    .enable      (store_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_store)
+  );
+
+  // column store, shifted in from the bus and rotated once more for the second pass
   column_t store [0:4];
-  column_t bus_data;
-  logic    rotate;
 
-  assign bus_data = '{valid: bus_pixel_valid, depth: bus_depth, qres: bus_qres};
-  assign rotate = (count >= 5'd15) && (count <= 5'd19);
-
-  always_ff @(posedge clk_fit) begin
-    if (hit || rotate) begin
-      store[4] <= hit ? bus_data : store[0];
-      for (int index = 0; index < 4; index++) begin
-        store[index] <= store[index+1];
+  for (genvar row = 0; row < 5; row++) begin : g_store
+    always_ff @(posedge clk_store) begin
+      if (pass_two[3*row]) begin
+        store[4].depth[row] <= store[0].depth[row];
+      end else begin
+        store[4].depth[row] <= bus_depth[row];
+      end
+      if (pass_two[3*row+1]) begin
+        store[4].valid[row] <= store[0].valid[row];
+        store[4].qres[row] <= store[0].qres[row];
+      end else begin
+        store[4].valid[row] <= bus_pixel_valid[row];
+        store[4].qres[row] <= bus_qres[row];
       end
     end
   end
 
-  // per-window normalization
+  always_ff @(posedge clk_store) begin
+    for (int index = 0; index < 4; index++) begin
+      store[index] <= store[index+1];
+    end
+  end
+
+  // per-window normalization, one copy per row
   logic signed [5:0] shift_difference;
   logic              left_next;
   logic [4:0]        right_next;
   logic [3:0]        left_shift_next;
   logic [15:0]       low_mask_next;
   logic [15:0]       high_mask_next;
-  logic              left;
-  logic [4:0]        right_shift;
-  logic [3:0]        left_shift;
+  logic [4:0]        left;
+  logic [4:0][4:0]   right_shift;
+  logic [4:0][3:0]   left_shift;
   logic [15:0]       low_mask;
   logic [15:0]       high_mask;
   logic [3:0]        exponent;
@@ -132,11 +182,12 @@ module krems_fit_lane #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk_fit) begin
-    if (start) begin
-      left <= left_next;
-      right_shift <= right_next;
-      left_shift <= left_shift_next;
+    if (idle[1]) begin
+      left <= {5{left_next}};
+      right_shift <= {5{right_next}};
+      left_shift <= {5{left_shift_next}};
       low_mask <= low_mask_next;
       high_mask <= high_mask_next;
       exponent <= bus_exponent;
@@ -156,7 +207,7 @@ module krems_fit_lane #(
   logic               solve_negative;
 
   always_ff @(posedge clk_fit) begin
-    if (start) begin
+    if (idle[2]) begin
       plane_a <= bus_a0;
       plane_b <= bus_b0;
       plane_c <= bus_c0;
@@ -173,100 +224,167 @@ module krems_fit_lane #(
     end
   end
 
+  // plane term a dx + c of the next column, kept as a running sum
+  logic signed [13:0] source_a;
+  logic signed [13:0] source_c;
+  logic [15:0]        term_base;
+  logic [15:0]        term_step;
+  logic [15:0]        term_next;
+  logic [15:0]        term;
+  logic               unused_term_carry;
+
+  assign source_a = pass_two[15] ? plane_a : bus_a0;
+  assign source_c = pass_two[16] ? plane_c : bus_c0;
+  assign term_base = column_zero[0] ? 16'(source_c) : term;
+  assign term_step = column_zero[1] ? ~16'(source_a) : 16'(plane_a);
+
+  krems_add #(.WIDTH(16)) u_term (
+    .a         (term_base),
+    .b         (term_step),
+    .carry_in  (column_zero[2]),
+    .sum       (term_next),
+    .carry_out (unused_term_carry)
+  );
+
+  always_ff @(posedge clk_fit) begin
+    term <= term_next;
+  end
+
+  // column 0 takes 2a - c into its depth row now and b dy in the weight step, because b of
+  // plane 1 arrives only at the end of cycle 15
+  logic [16:0] double_a;
+  logic [16:0] inverse_c;
+
+  assign double_a = {17{column_zero[3]}} & (17'(source_a) << 1);
+  assign inverse_c = {17{column_zero[4]}} & ~17'(source_c);
+
   // weights, one column a cycle
-  logic [4:0]       weight_column;
   logic [4:0][3:0]  weight_next;
   logic [4:0][3:0]  weight;
   logic [4:0][11:0] weight_depth;
   logic [4:0]       sum_column;
 
-  always_ff @(posedge clk_fit) begin
-    if (start || (count == 5'd15)) begin
-      weight_column <= 5'b00001;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_column <= '0;
     end else begin
-      weight_column <= {weight_column[3:0], 1'b0};
+      for (int column = 0; column < 5; column++) begin
+        sum_column[column] <= busy && ((count == 5'(column + 1)) || (count == 5'(column + 16)));
+      end
     end
   end
 
   for (genvar row = 0; row < 5; row++) begin : g_weight
     localparam int DY = row - 2;
 
-    logic [4:0][17:0] residual_rows;
-    logic [17:0]      residual;
+    logic [11:0]      source_depth;
+    logic [2:0][16:0] depth_rows;
+    logic [16:0]      depth_term;
+    logic [16:0]      depth_value;
+    logic [16:0]      plane_value;
+    logic [16:0]      b_term;
+    logic [16:0]      first_term;
+    logic [16:0]      term_sum;
+    logic [16:0]      residual;
+    logic             unused_plane_carry;
+    logic             unused_residual_carry;
     logic             negative;
     logic [15:0]      magnitude;
     logic [15:0]      right_value;
     logic             right_saturated;
     logic             right_carry;
-    logic [4:0]       right_norm;
     logic [4:0]       left_base;
     logic [19:0]      left_value;
-    logic [4:0]       left_norm;
-    logic [4:0]       norm;
+    logic             left_saturated;
+    logic             saturated;
+    logic [3:0]       window;
+    logic             window_carry;
     logic [4:0]       index_sum;
     logic [3:0]       index;
-    logic [17:0]      a_scaled;
-    logic [17:0]      b_scaled;
-    logic             centre;
+    logic             keep;
     logic             unused_bits;
 
-    // r = 4 d - a dx - b dy - c, with negated terms as inverted rows plus a carry row
-    always_comb begin
-      a_scaled = 18'(plane_a);
-      b_scaled = 18'(plane_b);
-      residual_rows[0] = 18'(signed'(store[4].depth[row])) << 2;
-      unique case (1'b1)
-        weight_column[0]: residual_rows[1] = a_scaled << 1;
-        weight_column[1]: residual_rows[1] = a_scaled;
-        weight_column[3]: residual_rows[1] = ~a_scaled;
-        weight_column[4]: residual_rows[1] = ~(a_scaled << 1);
-        default:          residual_rows[1] = '0;
-      endcase
-      if (DY == -2) begin
-        residual_rows[2] = b_scaled << 1;
-      end else if (DY == -1) begin
-        residual_rows[2] = b_scaled;
-      end else if (DY == 1) begin
-        residual_rows[2] = ~b_scaled;
-      end else if (DY == 2) begin
-        residual_rows[2] = ~(b_scaled << 1);
-      end else begin
-        residual_rows[2] = '0;
-      end
-      residual_rows[3] = ~18'(plane_c);
-      residual_rows[4] = 18'd1 + 18'(weight_column[3] | weight_column[4]) + ((DY > 0) ? 18'd1 : 18'd0);
+    // 4 d + 1, or 4 d + 2 a - c + 1 for column 0 with one more where b dy is inverted below
+    assign source_depth = pass_two[3*row+2] ? store[0].depth[row] : bus_depth[row];
+    assign depth_rows[0] = {{3{source_depth[11]}}, source_depth, ((DY > 0) && column_zero[5]) ? 2'b10 : 2'b01};
+    assign depth_rows[1] = double_a;
+    assign depth_rows[2] = inverse_c;
+
+    krems_sum #(.ROWS(3), .WIDTH(17)) u_depth (
+      .rows  (depth_rows),
+      .total (depth_term)
+    );
+
+    // plane term of the next column for the other four
+    if (DY == 0) begin : g_level
+      assign term_sum = 17'(signed'(term));
+      assign unused_plane_carry = 1'b0;
+    end else begin : g_slope
+      logic [16:0] slope;
+
+      assign slope = 17'(signed'(plane_b)) << ((DY == 2 || DY == -2) ? 1 : 0);
+
+      krems_add #(.WIDTH(17)) u_plane (
+        .a         (17'(signed'(term))),
+        .b         ((DY > 0) ? slope : ~slope),
+        .carry_in  (DY < 0),
+        .sum       (term_sum),
+        .carry_out (unused_plane_carry)
+      );
     end
 
-    krems_sum #(.ROWS(5), .WIDTH(18)) u_residual (
-      .rows  (residual_rows),
-      .total (residual)
+    always_ff @(posedge clk_fit) begin
+      depth_value <= depth_term;
+      plane_value <= term_sum;
+    end
+
+    // r = 4 d - (a dx + b dy + c)
+    if (DY == 0) begin : g_flat
+      assign b_term = '0;
+    end else if (DY < 0) begin : g_up
+      assign b_term = 17'(signed'(plane_b)) << ((DY == -2) ? 1 : 0);
+    end else begin : g_down
+      assign b_term = ~(17'(signed'(plane_b)) << ((DY == 2) ? 1 : 0));
+    end
+
+    assign first_term = {first_weight[2*row+1] ? b_term[16:9] : ~plane_value[16:9],
+                         first_weight[2*row] ? b_term[8:0] : ~plane_value[8:0]};
+
+    krems_add #(.WIDTH(17)) u_residual (
+      .a         (depth_value),
+      .b         (first_term),
+      .carry_in  (1'b0),
+      .sum       (residual),
+      .carry_out (unused_residual_carry)
     );
 
     // |r| is taken as the inverted value plus a carry that is applied after the shift
-    assign negative = residual[17];
+    assign negative = residual[16];
     assign magnitude = residual[15:0] ^ {16{negative}};
 
-    assign right_value = magnitude >> right_shift;
+    assign right_value = magnitude >> right_shift[row];
     assign right_saturated = |(magnitude & high_mask);
     assign right_carry = negative & (&(magnitude | ~low_mask));
-    assign right_norm = (right_saturated ? 5'd16 : {1'b0, right_value[3:0]}) + 5'(right_carry);
 
     assign left_base = {1'b0, magnitude[3:0]} + 5'(negative);
-    assign left_value = 20'(left_base) << left_shift;
-    assign left_norm = ((|magnitude[15:4]) || (|left_value[19:4])) ? 5'd16 : {1'b0, left_value[3:0]};
+    assign left_value = 20'(left_base) << left_shift[row];
+    assign left_saturated = (|magnitude[15:4]) || (|left_value[19:4]);
 
-    assign norm = left ? left_norm : right_norm;
-    assign index_sum = (norm[4] ? 5'd15 : norm) + {1'b0, store[4].qres[row]};
-    assign index = index_sum[4] ? 4'd15 : index_sum[3:0];
-    assign centre = (DY == 0) && weight_column[2];
-    assign unused_bits = ^{residual[16], right_value[15:4]};
-    assign weight_next[row] = (store[4].valid[row] && !centre) ? weight_table[4*index+:4] : 4'd0;
+    assign saturated = left[row] ? left_saturated : right_saturated;
+    assign window = left[row] ? left_value[3:0] : right_value[3:0];
+    assign window_carry = !left[row] && right_carry;
+
+    // min(15, norm + q) with the carry of |r| folded into the same add
+    assign index_sum = {1'b0, window} + {1'b0, store[4].qres[row]} + 5'(window_carry);
+    assign index = (saturated || index_sum[4]) ? 4'd15 : index_sum[3:0];
+    assign keep = store[4].valid[row] && !((DY == 0) && centre_weight);
+    assign unused_bits = ^{right_value[15:4], unused_plane_carry, unused_residual_carry};
+    assign weight_next[row] = keep ? weight_table[4*index+:4] : 4'd0;
   end
 
   always_ff @(posedge clk_fit) begin
     weight <= weight_next;
     weight_depth <= store[4].depth;
-    sum_column <= weight_column;
   end
 
   // window sums, accumulated one column a cycle
