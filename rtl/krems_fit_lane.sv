@@ -157,39 +157,39 @@ module krems_fit_lane #(
     end
   end
 
-  // per-window normalization, one copy per row
-  logic signed [5:0] shift_difference;
-  logic              left_next;
-  logic [4:0]        right_next;
-  logic [3:0]        left_shift_next;
-  logic [15:0]       low_mask_next;
+  // per-window normalization: the window of 16 |r| that holds norm(|r|) starts at bit
+  // NORM_SHIFT + 4 - p, limited to 0 to 20, which also covers the left shifts
+  logic signed [6:0] position_next;
+  logic [20:0]       place_next;
   logic [15:0]       high_mask_next;
-  logic [4:0]        left;
-  logic [4:0][4:0]   right_shift;
-  logic [4:0][3:0]   left_shift;
-  logic [15:0]       low_mask;
+  logic [15:0]       low_mask_next;
+  logic [1:0][20:0]  place;
   logic [15:0]       high_mask;
+  logic [15:0]       low_mask;
   logic [3:0]        exponent;
 
   always_comb begin
-    shift_difference = $signed({1'b0, norm_shift}) - $signed({2'b00, bus_exponent});
-    left_next = shift_difference[5];
-    right_next = left_next ? 5'd0 : shift_difference[4:0];
-    left_shift_next = left_next ? 4'(-shift_difference) : 4'd0;
+    position_next = $signed({2'b00, norm_shift}) + 7'sd4 - $signed({3'b000, bus_exponent});
+    if (position_next < 7'sd0) begin
+      position_next = 7'sd0;
+    end else if (position_next > 7'sd20) begin
+      position_next = 7'sd20;
+    end
+    for (int index = 0; index < 21; index++) begin
+      place_next[index] = (position_next == 7'(index));
+    end
     for (int index = 0; index < 16; index++) begin
-      low_mask_next[index] = (index < 32'(right_next));
-      high_mask_next[index] = (index >= 32'(right_next) + 4);
+      high_mask_next[index] = (7'(index) >= position_next);
+      low_mask_next[index] = (7'(index + 4) < position_next);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk_fit) begin
     if (idle[1]) begin
-      left <= {5{left_next}};
-      right_shift <= {5{right_next}};
-      left_shift <= {5{left_shift_next}};
-      low_mask <= low_mask_next;
+      place <= {2{place_next}};
       high_mask <= high_mask_next;
+      low_mask <= low_mask_next;
       exponent <= bus_exponent;
     end
   end
@@ -289,17 +289,6 @@ module krems_fit_lane #(
     logic             unused_plane_carry;
     logic             unused_residual_carry;
     logic             negative;
-    logic [15:0]      magnitude;
-    logic [15:0]      right_value;
-    logic             right_saturated;
-    logic             right_carry;
-    logic [4:0]       left_base;
-    logic [19:0]      left_value;
-    logic             left_saturated;
-    logic             saturated;
-    logic [3:0]       window;
-    logic             window_carry;
-    logic [4:0]       index_sum;
     logic [3:0]       index;
     logic             keep;
     logic             unused_bits;
@@ -358,27 +347,37 @@ module krems_fit_lane #(
       .carry_out (unused_residual_carry)
     );
 
-    // |r| is taken as the inverted value plus a carry that is applied after the shift
+    // both signs are evaluated, |r| of a negative r as ~r plus a carry below the window
+    logic [23:0] extended;
+    logic [3:0]  window;
+    logic        positive_saturated;
+    logic        negative_saturated;
+    logic        negative_carry;
+    logic [4:0]  positive_sum;
+    logic [4:0]  negative_sum;
+    logic [3:0]  positive_index;
+    logic [3:0]  negative_index;
+
     assign negative = residual[16];
-    assign magnitude = residual[15:0] ^ {16{negative}};
+    assign extended = {{4{residual[16]}}, residual[15:0], 4'b0000};
 
-    assign right_value = magnitude >> right_shift[row];
-    assign right_saturated = |(magnitude & high_mask);
-    assign right_carry = negative & (&(magnitude | ~low_mask));
+    always_comb begin
+      window = '0;
+      for (int bit_index = 0; bit_index < 21; bit_index++) begin
+        window = window | ({4{place[row/3][bit_index]}} & extended[bit_index+:4]);
+      end
+    end
 
-    assign left_base = {1'b0, magnitude[3:0]} + 5'(negative);
-    assign left_value = 20'(left_base) << left_shift[row];
-    assign left_saturated = (|magnitude[15:4]) || (|left_value[19:4]);
-
-    assign saturated = left[row] ? left_saturated : right_saturated;
-    assign window = left[row] ? left_value[3:0] : right_value[3:0];
-    assign window_carry = !left[row] && right_carry;
-
-    // min(15, norm + q) with the carry of |r| folded into the same add
-    assign index_sum = {1'b0, window} + {1'b0, store[4].qres[row]} + 5'(window_carry);
-    assign index = (saturated || index_sum[4]) ? 4'd15 : index_sum[3:0];
+    assign positive_saturated = |(residual[15:0] & high_mask);
+    assign negative_saturated = |(~residual[15:0] & high_mask);
+    assign negative_carry = ~|(residual[15:0] & low_mask);
+    assign positive_sum = {1'b0, window} + {1'b0, store[4].qres[row]};
+    assign negative_sum = {1'b0, ~window} + {1'b0, store[4].qres[row]} + 5'(negative_carry);
+    assign positive_index = (positive_saturated || positive_sum[4]) ? 4'd15 : positive_sum[3:0];
+    assign negative_index = (negative_saturated || negative_sum[4]) ? 4'd15 : negative_sum[3:0];
+    assign index = negative ? negative_index : positive_index;
     assign keep = store[4].valid[row] && !((DY == 0) && centre_weight);
-    assign unused_bits = ^{right_value[15:4], unused_plane_carry, unused_residual_carry};
+    assign unused_bits = ^{unused_plane_carry, unused_residual_carry};
     assign weight_next[row] = keep ? weight_table[4*index+:4] : 4'd0;
   end
 

@@ -26,7 +26,7 @@ for top in $modules; do
   # shellcheck disable=SC2086
   yosys -q -l "$build/$top.yosys.log" -p "read_liberty -lib $lib; read_slang $files --top $top $parameters;
     synth -top $top -flatten -noabc; dfflibmap -liberty $lib; abc -liberty $lib -script $build/speed.abc;
-    chformal -remove; opt_clean; autoname; tee -q -o $build/$top.stat stat -liberty $lib; write_verilog -noattr $build/$top.v" &
+    chformal -remove; opt_clean; rename -wire -suffix _reg t:sg13g2_df*; tee -q -o $build/$top.stat stat -liberty $lib; write_verilog -noattr $build/$top.v" &
 done
 wait
 
