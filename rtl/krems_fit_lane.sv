@@ -75,9 +75,9 @@ module krems_fit_lane #(
   assign busy_next = start || (busy && (count != 5'd31));
 
   logic [2:0]  idle;
-  logic [16:0] pass_two;
+  logic [17:0] pass_two;
   logic [5:0]  column_zero;
-  logic [9:0]  first_weight;
+  logic [9:0]  column_load;
   logic        centre_weight;
 
   // keep stops synthesis from merging the copies back into one flop
@@ -87,13 +87,13 @@ module krems_fit_lane #(
       idle <= '1;
       pass_two <= '0;
       column_zero <= '1;
-      first_weight <= '0;
+      column_load <= '1;
       centre_weight <= 1'b0;
     end else begin
       idle <= {3{!busy_next}};
-      pass_two <= {17{busy && (count >= 5'd14) && (count <= 5'd18)}};
+      pass_two <= {18{busy && (count >= 5'd14) && (count <= 5'd18)}};
       column_zero <= {6{!busy_next || (busy && (count == 5'd14))}};
-      first_weight <= {10{start || (busy && (count == 5'd15))}};
+      column_load <= {10{!busy_next || (busy && (count == 5'd14))}};
       centre_weight <= busy && ((count == 5'd2) || (count == 5'd17));
     end
   end
@@ -227,6 +227,7 @@ module krems_fit_lane #(
   // plane term a dx + c of the next column, kept as a running sum
   logic signed [13:0] source_a;
   logic signed [13:0] source_c;
+  logic signed [13:0] source_b;
   logic [15:0]        term_base;
   logic [15:0]        term_step;
   logic [15:0]        term_next;
@@ -235,6 +236,7 @@ module krems_fit_lane #(
 
   assign source_a = pass_two[15] ? plane_a : bus_a0;
   assign source_c = pass_two[16] ? plane_c : bus_c0;
+  assign source_b = pass_two[17] ? solve_value : bus_b0;
   assign term_base = column_zero[0] ? 16'(source_c) : term;
   assign term_step = column_zero[1] ? ~16'(source_a) : 16'(plane_a);
 
@@ -322,26 +324,26 @@ module krems_fit_lane #(
       );
     end
 
-    always_ff @(posedge clk_fit) begin
-      depth_value <= depth_term;
-      plane_value <= term_sum;
-    end
-
-    // r = 4 d - (a dx + b dy + c)
+    // b dy of column 0 is taken straight from the solver, so that the weight step adds two flops
     if (DY == 0) begin : g_flat
       assign b_term = '0;
     end else if (DY < 0) begin : g_up
-      assign b_term = 17'(signed'(plane_b)) << ((DY == -2) ? 1 : 0);
+      assign b_term = 17'(signed'(source_b)) << ((DY == -2) ? 1 : 0);
     end else begin : g_down
-      assign b_term = ~(17'(signed'(plane_b)) << ((DY == 2) ? 1 : 0));
+      assign b_term = ~(17'(signed'(source_b)) << ((DY == 2) ? 1 : 0));
     end
 
-    assign first_term = {first_weight[2*row+1] ? b_term[16:9] : ~plane_value[16:9],
-                         first_weight[2*row] ? b_term[8:0] : ~plane_value[8:0]};
+    assign first_term = {column_load[2*row+1] ? b_term[16:9] : ~term_sum[16:9],
+                         column_load[2*row] ? b_term[8:0] : ~term_sum[8:0]};
+
+    always_ff @(posedge clk_fit) begin
+      depth_value <= depth_term;
+      plane_value <= first_term;
+    end
 
     krems_add #(.WIDTH(17)) u_residual (
       .a         (depth_value),
-      .b         (first_term),
+      .b         (plane_value),
       .carry_in  (1'b0),
       .sum       (residual),
       .carry_out (unused_residual_carry)
