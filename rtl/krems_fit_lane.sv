@@ -607,23 +607,23 @@ module krems_fit_lane #(
   end
 
   // solver
-  logic solve_start;
+  logic solve_prepare;
   logic singular;
   logic unfit;
 
-  // registered a cycle ahead, because it selects operands across the cofactor units
+  // the solver takes its start a cycle early and copies it
   always_ff @(posedge clk_fit or negedge rst_n) begin
     if (!rst_n) begin
-      solve_start <= 1'b0;
+      solve_prepare <= 1'b0;
     end else begin
-      solve_start <= (count == 5'd6) || (count == 5'd21);
+      solve_prepare <= (count == 5'd5) || (count == 5'd20);
     end
   end
 
   krems_plane_solve u_solve (
     .clk              (clk_fit),
     .rst_n            (rst_n),
-    .start            (solve_start),
+    .prepare          (solve_prepare),
     .sum_0            (sum_0),
     .sum_x            (sum_x),
     .sum_y            (sum_y),

@@ -10,7 +10,7 @@ module krems_plane_solve #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         start,
+  input  logic                         prepare,
   input  logic [SUM0_BITS-1:0]         sum_0,
   input  logic signed [SUM1_BITS-1:0]  sum_x,
   input  logic signed [SUM1_BITS-1:0]  sum_y,
@@ -34,14 +34,34 @@ module krems_plane_solve #(
   localparam int SHIFT_BITS = (DET_BITS > 15) ? $clog2(DET_BITS - 13) : 1;
   localparam logic [12:0] QUOTIENT_LIMIT = 13'd8191;
 
-  logic [8:1] run;
+  logic [8:4] run;
 
-  // sequence
+  // sequence, with copies of the first four steps for their wide selects and enables
+  logic [10:0] start_copy;
+  logic [16:0] second_copy;
+  logic [6:0]  third_copy;
+  logic [2:0]  fourth_copy;
+
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run <= '0;
+      start_copy <= '0;
+      second_copy <= '0;
+      third_copy <= '0;
+      fourth_copy <= '0;
     end else begin
-      run <= {run[7:1], start};
+      start_copy <= {11{prepare}};
+      second_copy <= {17{start_copy[10]}};
+      third_copy <= {7{second_copy[16]}};
+      fourth_copy <= {3{third_copy[6]}};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run[8:4] <= '0;
+    end else begin
+      run[8:4] <= {run[7:4], fourth_copy[2]};
     end
   end
 
@@ -62,7 +82,6 @@ module krems_plane_solve #(
 
   // cofactors, third row in the first cycle and the rest in the second; the terms are paired so
   // that the Booth-coded operand stays the same in both cycles, except for the squares of unit 2
-  logic                                      second;
   logic [2:0][1:0][OPERAND_BITS-1:0]         cofactor_a;
   logic [2:0][1:0][OPERAND_BITS-1:0]         cofactor_b;
   logic [2:0][1:0]                           cofactor_negate;
@@ -75,26 +94,24 @@ module krems_plane_solve #(
   logic signed [COF_BITS-1:0]                c23;
   logic signed [COF_BITS-1:0]                c33;
 
-  assign second = run[1];
-
   always_comb begin
-    cofactor_a[0][0] = second ? sy : sxy;
+    cofactor_a[0][0] = second_copy[0] ? sy : sxy;
     cofactor_b[0][0] = sy;
-    cofactor_negate[0][0] = second;
-    cofactor_a[0][1] = second ? s0 : sx;
+    cofactor_negate[0][0] = second_copy[6];
+    cofactor_a[0][1] = second_copy[1] ? s0 : sx;
     cofactor_b[0][1] = syy;
-    cofactor_negate[0][1] = !second;
-    cofactor_a[1][0] = second ? sx : sxx;
+    cofactor_negate[0][1] = !second_copy[7];
+    cofactor_a[1][0] = second_copy[2] ? sx : sxx;
     cofactor_b[1][0] = sy;
-    cofactor_negate[1][0] = !second;
-    cofactor_a[1][1] = second ? s0 : sx;
+    cofactor_negate[1][0] = !second_copy[8];
+    cofactor_a[1][1] = second_copy[3] ? s0 : sx;
     cofactor_b[1][1] = sxy;
-    cofactor_negate[1][1] = second;
-    cofactor_a[2][0] = second ? s0 : syy;
+    cofactor_negate[1][1] = second_copy[9];
+    cofactor_a[2][0] = second_copy[4] ? s0 : syy;
     cofactor_b[2][0] = sxx;
     cofactor_negate[2][0] = 1'b0;
-    cofactor_a[2][1] = second ? sx : sxy;
-    cofactor_b[2][1] = start ? sxy : sx;
+    cofactor_a[2][1] = second_copy[5] ? sx : sxy;
+    cofactor_b[2][1] = start_copy[0] ? sxy : sx;
     cofactor_negate[2][1] = 1'b1;
   end
 
@@ -114,14 +131,22 @@ module krems_plane_solve #(
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start_copy[1]) begin
       c13 <= cofactor_out[0];
+    end
+    if (start_copy[2]) begin
       c23 <= cofactor_out[1];
+    end
+    if (start_copy[3]) begin
       c33 <= cofactor_out[2];
     end
-    if (second) begin
+    if (second_copy[10]) begin
       c11 <= cofactor_out[0];
+    end
+    if (second_copy[11]) begin
       c12 <= cofactor_out[1];
+    end
+    if (second_copy[12]) begin
       c22 <= cofactor_out[2];
     end
   end
@@ -133,23 +158,36 @@ module krems_plane_solve #(
   logic [2:0][COF_BITS-1:0]     operand_a;
   logic [2:0][SUMZ_BITS-1:0]    operand_b;
   logic [2:0][1:0][NUM_BITS-1:0] product_out;
-  logic [2:0][1:0][NUM_BITS-1:0] product;
+  logic [1:0][NUM_BITS-1:0]      product_pair;
+  logic [1:0][NUM_BITS-1:0]      product;
   logic [2:0][NUM_BITS-1:0]      unused_product_total;
 
+  logic [2:0][COF_BITS-1:0] cofactor_first;
+  logic [2:0][COF_BITS-1:0] cofactor_c;
+  logic [2:0][COF_BITS-1:0] cofactor_a_row;
+  logic [2:0][COF_BITS-1:0] cofactor_b_row;
+  logic [2:0][SUMZ_BITS-1:0] moment_operand;
+  logic [2:0][SUMZ_BITS-1:0] depth_operand;
+
+  assign cofactor_first = {cofactor_out[0], cofactor_out[1], cofactor_out[2]};
+  assign cofactor_c = {c33, c23, c13};
+  assign cofactor_a_row = {c13, c12, c11};
+  assign cofactor_b_row = {c23, c22, c12};
+  assign moment_operand = {SUMZ_BITS'(sx), SUMZ_BITS'(sy), SUMZ_BITS'(s0)};
+  assign depth_operand = {sum_z, sum_yz, sum_xz};
+
   always_comb begin
-    if (start) begin
-      product_a = {cofactor_out[0], cofactor_out[1], cofactor_out[2]};
-    end else if (run[1]) begin
-      product_a = {c33, c23, c13};
-    end else if (run[2]) begin
-      product_a = {c13, c12, c11};
-    end else begin
-      product_a = {c23, c22, c12};
-    end
-    if (start) begin
-      product_b = {SUMZ_BITS'(sx), SUMZ_BITS'(sy), SUMZ_BITS'(s0)};
-    end else begin
-      product_b = {sum_z, sum_yz, sum_xz};
+    for (int unit = 0; unit < 3; unit++) begin
+      if (start_copy[4+unit]) begin
+        product_a[unit] = cofactor_first[unit];
+      end else if (second_copy[13+unit]) begin
+        product_a[unit] = cofactor_c[unit];
+      end else if (third_copy[unit]) begin
+        product_a[unit] = cofactor_a_row[unit];
+      end else begin
+        product_a[unit] = cofactor_b_row[unit];
+      end
+      product_b[unit] = start_copy[7+unit] ? moment_operand[unit] : depth_operand[unit];
     end
   end
 
@@ -173,8 +211,14 @@ module krems_plane_solve #(
     );
   end
 
+  // the three products leave the stage as one carry-save pair
+  krems_compress #(.ROWS(6), .WIDTH(NUM_BITS)) u_product_pair (
+    .rows    (product_out),
+    .partial (product_pair)
+  );
+
   always_ff @(posedge clk) begin
-    product <= product_out;
+    product <= product_pair;
   end
 
   // determinant, shift and divisor
@@ -188,17 +232,14 @@ module krems_plane_solve #(
   logic [DET_BITS-1:0]   aligned_next;
   logic [DET_BITS-1:0]   aligned;
 
-  logic [5:0][DET_BITS-1:0] det_rows;
+  logic unused_det_carry;
 
-  always_comb begin
-    for (int row = 0; row < 6; row++) begin
-      det_rows[row] = product[row/2][row%2][DET_BITS-1:0];
-    end
-  end
-
-  krems_sum #(.ROWS(6), .WIDTH(DET_BITS)) u_det (
-    .rows  (det_rows),
-    .total (det)
+  krems_add #(.WIDTH(DET_BITS)) u_det (
+    .a         (product[0][DET_BITS-1:0]),
+    .b         (product[1][DET_BITS-1:0]),
+    .carry_in  (1'b0),
+    .sum       (det),
+    .carry_out (unused_det_carry)
   );
 
   always_comb begin
@@ -222,9 +263,11 @@ module krems_plane_solve #(
   end
 
   always_ff @(posedge clk) begin
-    if (run[2]) begin
+    if (third_copy[3]) begin
       shift <= shift_next;
       divisor <= divisor_next;
+    end
+    if (third_copy[4]) begin
       aligned <= aligned_next;
     end
   end
@@ -232,7 +275,7 @@ module krems_plane_solve #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       singular <= 1'b0;
-    end else if (run[2]) begin
+    end else if (third_copy[5]) begin
       singular <= ~above[0];
     end
   end
@@ -271,9 +314,11 @@ module krems_plane_solve #(
   );
 
   always_ff @(posedge clk) begin
-    if (run[3]) begin
+    if (fourth_copy[0]) begin
       divisor_times3 <= divisor_times3_next;
       divisor_times5 <= divisor_times5_next;
+    end
+    if (fourth_copy[1]) begin
       divisor_times7 <= divisor_times7_next;
     end
   end
@@ -296,13 +341,18 @@ module krems_plane_solve #(
   logic                dividend_limit;
   logic                dividend_negative;
 
-  krems_sum #(.ROWS(6), .WIDTH(NUM_BITS)) u_numerator (
-    .rows  (product),
-    .total (numerator)
+  logic unused_numerator_carry;
+
+  krems_add #(.WIDTH(NUM_BITS)) u_numerator (
+    .a         (product[0]),
+    .b         (product[1]),
+    .carry_in  (1'b0),
+    .sum       (numerator),
+    .carry_out (unused_numerator_carry)
   );
 
-  krems_sum #(.ROWS(7), .WIDTH(NUM_BITS)) u_numerator_negated (
-    .rows  ({~product, NUM_BITS'(6)}),
+  krems_sum #(.ROWS(3), .WIDTH(NUM_BITS)) u_numerator_negated (
+    .rows  ({~product, NUM_BITS'(2)}),
     .total (numerator_negated)
   );
 

@@ -263,7 +263,7 @@ module krems_screen #(
   ) u_solve (
     .clk              (clk),
     .rst_n            (rst_n),
-    .start            (age[3]),
+    .prepare          (age[2]),
     .sum_0            (sum_0),
     .sum_x            (sum_x),
     .sum_y            (sum_y),

@@ -49,6 +49,6 @@ estimate_parasitics -placement
 set_max_fanout 16 [current_design]
 repair_design
 estimate_parasitics -placement
-report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -fields {fanout} -digits 2 -fields {}
+report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -fields {fanout} -digits 2 
 report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 5000 \
-  -format end -digits 2 -fields {}
+  -format end -digits 2 
