@@ -36,11 +36,14 @@ module krems_plane_solve #(
 
   logic [8:4] run;
 
-  // sequence, with copies of the first four steps for their wide selects and enables
-  logic [10:0] start_copy;
+  // sequence, with copies of the first four steps for their wide selects and enables; the square
+  // term of unit 2 selects its Booth-coded operand with one copy per bit, because synthesis spreads
+  // that select over every partial product
+  logic [9:0]  start_copy;
   logic [16:0] second_copy;
   logic [6:0]  third_copy;
   logic [2:0]  fourth_copy;
+  logic [OPERAND_BITS-1:0] square_select;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,11 +52,13 @@ module krems_plane_solve #(
       second_copy <= '0;
       third_copy <= '0;
       fourth_copy <= '0;
+      square_select <= '0;
     end else begin
-      start_copy <= {11{prepare}};
-      second_copy <= {17{start_copy[10]}};
+      start_copy <= {10{prepare}};
+      second_copy <= {17{start_copy[9]}};
       third_copy <= {7{second_copy[16]}};
       fourth_copy <= {3{third_copy[6]}};
+      square_select <= {OPERAND_BITS{prepare}};
     end
   end
 
@@ -111,7 +116,9 @@ module krems_plane_solve #(
     cofactor_b[2][0] = sxx;
     cofactor_negate[2][0] = 1'b0;
     cofactor_a[2][1] = second_copy[5] ? sx : sxy;
-    cofactor_b[2][1] = start_copy[0] ? sxy : sx;
+    for (int bit_index = 0; bit_index < OPERAND_BITS; bit_index++) begin
+      cofactor_b[2][1][bit_index] = square_select[bit_index] ? sxy[bit_index] : sx[bit_index];
+    end
     cofactor_negate[2][1] = 1'b1;
   end
 
@@ -131,13 +138,13 @@ module krems_plane_solve #(
   end
 
   always_ff @(posedge clk) begin
-    if (start_copy[1]) begin
+    if (start_copy[0]) begin
       c13 <= cofactor_out[0];
     end
-    if (start_copy[2]) begin
+    if (start_copy[1]) begin
       c23 <= cofactor_out[1];
     end
-    if (start_copy[3]) begin
+    if (start_copy[2]) begin
       c33 <= cofactor_out[2];
     end
     if (second_copy[10]) begin
@@ -178,7 +185,7 @@ module krems_plane_solve #(
 
   always_comb begin
     for (int unit = 0; unit < 3; unit++) begin
-      if (start_copy[4+unit]) begin
+      if (start_copy[3+unit]) begin
         product_a[unit] = cofactor_first[unit];
       end else if (second_copy[13+unit]) begin
         product_a[unit] = cofactor_c[unit];
@@ -187,7 +194,7 @@ module krems_plane_solve #(
       end else begin
         product_a[unit] = cofactor_b_row[unit];
       end
-      product_b[unit] = start_copy[7+unit] ? moment_operand[unit] : depth_operand[unit];
+      product_b[unit] = start_copy[6+unit] ? moment_operand[unit] : depth_operand[unit];
     end
   end
 
