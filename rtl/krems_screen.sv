@@ -60,9 +60,6 @@ module krems_screen #(
   // capture
   entry_t                capture;
   entry_t                entry [0:ENTRIES-1];
-  logic [ENTRY_BITS-1:0] write_entry;
-  logic [ENTRY_BITS-1:0] last_entry;
-  logic [ENTRY_BITS-1:0] read_entry;
 
   always_comb begin
     capture.centre_depth = window_pixel[12][38:25];
@@ -97,24 +94,55 @@ module krems_screen #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_valid) begin
-      entry[write_entry] <= capture;
-    end
-  end
+  // the entry pointers are copied per pixel, each copy counting for itself, because one pointer
+  // would select several hundred bits
+  logic [25:0][ENTRY_BITS-1:0] write_copy;
+  logic [24:0][ENTRY_BITS-1:0] fresh_copy;
+  logic [ENTRY_BITS-1:0]       read_entry;
+  logic [2:0][ENTRY_BITS-1:0]  read_copy;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_entry <= '0;
-      last_entry <= '0;
+      write_copy <= '0;
+      fresh_copy <= '0;
       read_entry <= '0;
+      read_copy <= '0;
     end else begin
-      if (window_valid) begin
-        last_entry <= write_entry;
-        write_entry <= (write_entry == ENTRY_BITS'(ENTRIES - 1)) ? '0 : write_entry + 1'b1;
+      for (int index = 0; index < 26; index++) begin
+        if (window_valid) begin
+          write_copy[index] <= (write_copy[index] == ENTRY_BITS'(ENTRIES - 1)) ? '0 : write_copy[index] + 1'b1;
+        end
+      end
+      for (int index = 0; index < 25; index++) begin
+        if (window_valid) begin
+          fresh_copy[index] <= write_copy[index];
+        end
       end
       if (age[STREAM_END]) begin
         read_entry <= (read_entry == ENTRY_BITS'(ENTRIES - 1)) ? '0 : read_entry + 1'b1;
+        for (int index = 0; index < 3; index++) begin
+          read_copy[index] <= (read_copy[index] == ENTRY_BITS'(ENTRIES - 1)) ? '0 : read_copy[index] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int column = 0; column < 5; column++) begin
+        for (int row = 0; row < 5; row++) begin
+          if (window_valid && (write_copy[5*column+row] == ENTRY_BITS'(index))) begin
+            entry[index].column[column].valid[row] <= capture.column[column].valid[row];
+            entry[index].column[column].depth[row] <= capture.column[column].depth[row];
+            entry[index].column[column].qres[row] <= capture.column[column].qres[row];
+          end
+        end
+      end
+      if (window_valid && (write_copy[25] == ENTRY_BITS'(index))) begin
+        entry[index].centre_depth <= capture.centre_depth;
+        entry[index].centre_amplitude <= capture.centre_amplitude;
+        entry[index].flags <= capture.flags;
       end
     end
   end
@@ -135,7 +163,17 @@ module krems_screen #(
 
   logic unused_header;
 
-  assign fresh = entry[last_entry];
+  always_comb begin
+    fresh = '0;
+    for (int column = 0; column < 5; column++) begin
+      for (int row = 0; row < 5; row++) begin
+        fresh.column[column].valid[row] = entry[fresh_copy[5*column+row]].column[column].valid[row];
+        fresh.column[column].depth[row] = entry[fresh_copy[5*column+row]].column[column].depth[row];
+        fresh.column[column].qres[row] = entry[fresh_copy[5*column+row]].column[column].qres[row];
+      end
+    end
+  end
+
   assign unused_header = ^{fresh.centre_depth, fresh.centre_amplitude, fresh.flags};
 
   for (genvar column = 0; column < 5; column++) begin : g_column
@@ -322,7 +360,13 @@ module krems_screen #(
   logic [16:0] gradient_level;
   logic [16:0] edge_level;
 
-  assign oldest = entry[read_entry];
+  always_comb begin
+    oldest = entry[read_copy[0]];
+    oldest.centre_amplitude = entry[read_copy[1]].centre_amplitude;
+    for (int column = 0; column < 5; column++) begin
+      oldest.column[column].valid = entry[read_copy[2]].column[column].valid;
+    end
+  end
 
   always_comb begin
     exponent = 4'd0;
@@ -431,12 +475,50 @@ module krems_screen #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stream) begin
-      bus_pixel_valid <= oldest.column[stream_column].valid;
-      bus_depth <= oldest.column[stream_column].depth;
-      bus_qres <= oldest.column[stream_column].qres;
+  // one select line per entry and column, copied per row; the bus carries zeros between windows
+  logic [4:0][ENTRIES*5-1:0] pick;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick <= '0;
+    end else begin
+      for (int row = 0; row < 5; row++) begin
+        for (int index = 0; index < ENTRIES; index++) begin
+          for (int column = 0; column < 5; column++) begin
+            pick[row][5*index+column] <= (read_entry == ENTRY_BITS'(index)) && age[12+column];
+          end
+        end
+      end
     end
+  end
+
+  logic [4:0]       picked_valid;
+  logic [4:0][11:0] picked_depth;
+  logic [4:0][3:0]  picked_qres;
+
+  always_comb begin
+    picked_valid = '0;
+    picked_depth = '0;
+    picked_qres = '0;
+    for (int row = 0; row < 5; row++) begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        for (int column = 0; column < 5; column++) begin
+          picked_valid[row] = picked_valid[row] | (pick[row][5*index+column] & entry[index].column[column].valid[row]);
+          picked_depth[row] = picked_depth[row] | ({12{pick[row][5*index+column]}} & entry[index].column[column].depth[row]);
+          picked_qres[row] = picked_qres[row] | ({4{pick[row][5*index+column]}} & entry[index].column[column].qres[row]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_pixel_valid <= picked_valid;
+    bus_depth <= picked_depth;
+    bus_qres <= picked_qres;
+  end
+
+  always_ff @(posedge clk) begin
     if (age[13]) begin
       bus_candidate <= !gradient_fits || gradient_level[16] || !edge_fits || edge_level[16];
       bus_screen_class <= (!oldest.column[2].valid[2] || few_valid || plane_singular) ? 2'd3 : 2'd0;
