@@ -78,22 +78,58 @@ module krems_fit_lane #(
   logic [17:0] pass_two;
   logic [5:0]  column_zero;
   logic [9:0]  column_load;
+  logic [15:0] column_copy;
   logic        centre_weight;
 
-  // keep stops synthesis from merging the copies back into one flop
-  (* keep *)
+  logic idle_next;
+  logic pass_two_next;
+  logic column_zero_next;
+
+  assign idle_next = !busy_next;
+  assign pass_two_next = busy && (count >= 5'd14) && (count <= 5'd18);
+  assign column_zero_next = !busy_next || (busy && (count == 5'd14));
+
+  // one process per copy, with keep, or synthesis merges the copies back into one flop
+  for (genvar copy = 0; copy < 3; copy++) begin : g_idle
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        idle[copy] <= 1'b1;
+      end else begin
+        idle[copy] <= idle_next;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 18; copy++) begin : g_pass_two
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pass_two[copy] <= 1'b0;
+      end else begin
+        pass_two[copy] <= pass_two_next;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 16; copy++) begin : g_column_zero
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        column_copy[copy] <= 1'b1;
+      end else begin
+        column_copy[copy] <= column_zero_next;
+      end
+    end
+  end
+
+  assign column_zero = column_copy[5:0];
+  assign column_load = column_copy[15:6];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle <= '1;
-      pass_two <= '0;
-      column_zero <= '1;
-      column_load <= '1;
       centre_weight <= 1'b0;
     end else begin
-      idle <= {3{!busy_next}};
-      pass_two <= {18{busy && (count >= 5'd14) && (count <= 5'd18)}};
-      column_zero <= {6{!busy_next || (busy && (count == 5'd14))}};
-      column_load <= {10{!busy_next || (busy && (count == 5'd14))}};
       centre_weight <= busy && ((count == 5'd2) || (count == 5'd17));
     end
   end

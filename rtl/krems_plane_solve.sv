@@ -45,20 +45,59 @@ module krems_plane_solve #(
   logic [2:0]  fourth_copy;
   logic [OPERAND_BITS-1:0] square_select;
 
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_copy <= '0;
-      second_copy <= '0;
-      third_copy <= '0;
-      fourth_copy <= '0;
-      square_select <= '0;
-    end else begin
-      start_copy <= {10{prepare}};
-      second_copy <= {17{start_copy[9]}};
-      third_copy <= {7{second_copy[16]}};
-      fourth_copy <= {3{third_copy[6]}};
-      square_select <= {OPERAND_BITS{prepare}};
+  // one process per copy, with keep, or synthesis merges the copies back into one flop
+  for (genvar copy = 0; copy < 10; copy++) begin : g_start
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_copy[copy] <= 1'b0;
+      end else begin
+        start_copy[copy] <= prepare;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 17; copy++) begin : g_second
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second_copy[copy] <= 1'b0;
+      end else begin
+        second_copy[copy] <= start_copy[9];
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 7; copy++) begin : g_third
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        third_copy[copy] <= 1'b0;
+      end else begin
+        third_copy[copy] <= second_copy[16];
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_fourth
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fourth_copy[copy] <= 1'b0;
+      end else begin
+        fourth_copy[copy] <= third_copy[6];
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < OPERAND_BITS; copy++) begin : g_square
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        square_select[copy] <= 1'b0;
+      end else begin
+        square_select[copy] <= prepare;
+      end
     end
   end
 

@@ -478,12 +478,12 @@ module krems_screen #(
   // one select line per entry and column, copied per row; the bus carries zeros between windows
   logic [4:0][ENTRIES*5-1:0] pick;
 
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pick <= '0;
-    end else begin
-      for (int row = 0; row < 5; row++) begin
+  for (genvar row = 0; row < 5; row++) begin : g_pick
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pick[row] <= '0;
+      end else begin
         for (int index = 0; index < ENTRIES; index++) begin
           for (int column = 0; column < 5; column++) begin
             pick[row][5*index+column] <= (read_entry == ENTRY_BITS'(index)) && age[12+column];
