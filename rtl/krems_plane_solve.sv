@@ -42,7 +42,7 @@ module krems_plane_solve #(
   logic [9:0]  start_copy;
   logic [16:0] second_copy;
   logic [6:0]  third_copy;
-  logic [2:0]  fourth_copy;
+  logic [8:0]  fourth_copy;
   logic [OPERAND_BITS-1:0] square_select;
 
   // one process per copy, with keep, or synthesis merges the copies back into one flop
@@ -79,7 +79,7 @@ module krems_plane_solve #(
     end
   end
 
-  for (genvar copy = 0; copy < 3; copy++) begin : g_fourth
+  for (genvar copy = 0; copy < 9; copy++) begin : g_fourth
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -330,7 +330,6 @@ module krems_plane_solve #(
   logic [16:0] divisor_times3_next;
   logic [16:0] divisor_times5_next;
   logic [16:0] divisor_times7_next;
-  logic [16:0] divisor_times3;
   logic [16:0] divisor_times5;
   logic [16:0] divisor_times7;
   logic [2:0]  unused_multiple_carry;
@@ -361,7 +360,6 @@ module krems_plane_solve #(
 
   always_ff @(posedge clk) begin
     if (fourth_copy[0]) begin
-      divisor_times3 <= divisor_times3_next;
       divisor_times5 <= divisor_times5_next;
     end
     if (fourth_copy[1]) begin
@@ -369,9 +367,25 @@ module krems_plane_solve #(
     end
   end
 
-  logic [3:0][16:0] low_multiples;
+  // each divide stage has its own copy of the divisor and its triple, to keep their loads low
+  logic [2:0][13:0]      stage_divisor;
+  logic [2:0][16:0]      stage_times3;
+  logic [2:0][3:0][16:0] low_multiples;
 
-  assign low_multiples = {divisor_times3, {2'b00, divisor, 1'b0}, {3'b000, divisor}, 17'd0};
+  for (genvar stage = 0; stage < 3; stage++) begin : g_stage_divisor
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (fourth_copy[3+2*stage]) begin
+        stage_divisor[stage] <= divisor;
+      end
+      if (fourth_copy[4+2*stage]) begin
+        stage_times3[stage] <= divisor_times3_next;
+      end
+    end
+
+    assign low_multiples[stage] = {stage_times3[stage], {2'b00, stage_divisor[stage], 1'b0},
+                                   {3'b000, stage_divisor[stage]}, 17'd0};
+  end
 
   // numerator magnitude, scaled by the determinant shift, with the top quotient bit and the limit test
   logic [NUM_BITS-1:0] numerator;
@@ -383,7 +397,7 @@ module krems_plane_solve #(
   logic                top_fits;
   logic                limit_fits;
   logic [24:0]         dividend;
-  logic                dividend_top;
+  logic [3:0]          top_copy;
   logic                dividend_limit;
   logic                dividend_negative;
 
@@ -422,9 +436,15 @@ module krems_plane_solve #(
     .carry_out (limit_fits)
   );
 
+  for (genvar copy = 0; copy < 4; copy++) begin : g_top
+    (* keep *)
+    always_ff @(posedge clk) begin
+      top_copy[copy] <= top_fits;
+    end
+  end
+
   always_ff @(posedge clk) begin
     dividend <= scaled[24:0];
-    dividend_top <= top_fits;
     dividend_limit <= limit_fits;
     dividend_negative <= numerator[NUM_BITS-1];
   end
@@ -439,9 +459,10 @@ module krems_plane_solve #(
   logic             stage1_limit;
   logic             stage1_negative;
 
-  assign top_multiples = dividend_top
-                         ? {divisor_times7, {divisor_times3[15:0], 1'b0}, divisor_times5, {1'b0, divisor, 2'b00}}
-                         : low_multiples;
+  assign top_multiples[3] = top_copy[3] ? divisor_times7 : low_multiples[0][3];
+  assign top_multiples[2] = top_copy[2] ? {stage_times3[0][15:0], 1'b0} : low_multiples[0][2];
+  assign top_multiples[1] = top_copy[1] ? divisor_times5 : low_multiples[0][1];
+  assign top_multiples[0] = top_copy[0] ? {1'b0, stage_divisor[0], 2'b00} : low_multiples[0][0];
 
   krems_divide_step u_step1a (
     .shifted        ({dividend[24:10], dividend[9:8]}),
@@ -452,14 +473,14 @@ module krems_plane_solve #(
 
   krems_divide_step u_step1b (
     .shifted        ({1'b0, first_remainder[1], dividend[7:6]}),
-    .multiple       (low_multiples),
+    .multiple       (low_multiples[0]),
     .remainder_next (first_remainder[2]),
     .quotient       (first_quotient[1:0])
   );
 
   always_ff @(posedge clk) begin
     stage1_remainder <= first_remainder[2];
-    stage1_quotient <= {dividend_top, first_quotient};
+    stage1_quotient <= {top_copy[0], first_quotient};
     stage1_dividend <= dividend[5:0];
     stage1_limit <= dividend_limit;
     stage1_negative <= dividend_negative;
@@ -476,14 +497,14 @@ module krems_plane_solve #(
 
   krems_divide_step u_step2a (
     .shifted        ({1'b0, stage1_remainder, stage1_dividend[5:4]}),
-    .multiple       (low_multiples),
+    .multiple       (low_multiples[1]),
     .remainder_next (second_remainder[1]),
     .quotient       (second_quotient[3:2])
   );
 
   krems_divide_step u_step2b (
     .shifted        ({1'b0, second_remainder[1], stage1_dividend[3:2]}),
-    .multiple       (low_multiples),
+    .multiple       (low_multiples[1]),
     .remainder_next (second_remainder[2]),
     .quotient       (second_quotient[1:0])
   );
@@ -506,14 +527,14 @@ module krems_plane_solve #(
 
   krems_divide_step u_step3a (
     .shifted        ({1'b0, stage2_remainder, stage2_dividend}),
-    .multiple       (low_multiples),
+    .multiple       (low_multiples[2]),
     .remainder_next (third_remainder[1]),
     .quotient       (third_quotient[3:2])
   );
 
   krems_divide_step u_step3b (
     .shifted        ({1'b0, third_remainder[1], 2'b00}),
-    .multiple       (low_multiples),
+    .multiple       (low_multiples[2]),
     .remainder_next (third_remainder[2]),
     .quotient       (third_quotient[1:0])
   );
