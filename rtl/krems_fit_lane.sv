@@ -416,7 +416,19 @@ module krems_fit_lane #(
     assign index = negative ? negative_index : positive_index;
     assign keep = store[4].valid[row] && !((DY == 0) && centre_weight);
     assign unused_bits = ^{unused_plane_carry, unused_residual_carry};
-    assign weight_next[row] = keep ? weight_table[4*index+:4] : 4'd0;
+    // table look-up through a decoded index, so that no index bit drives the whole table
+    logic [15:0] entry;
+    logic [3:0]  looked_up;
+
+    always_comb begin
+      looked_up = '0;
+      for (int position = 0; position < 16; position++) begin
+        entry[position] = (index == 4'(position));
+        looked_up = looked_up | ({4{entry[position]}} & weight_table[4*position+:4]);
+      end
+    end
+
+    assign weight_next[row] = keep ? looked_up : 4'd0;
   end
 
   always_ff @(posedge clk_fit) begin
@@ -452,8 +464,8 @@ module krems_fit_lane #(
     return total;
   endfunction
 
-  logic       accumulate;
-  logic       first;
+  logic [8:0] accumulate;
+  logic [9:0] first;
   logic [8:0] sum_0;
   logic signed [8:0]  sum_x;
   logic signed [8:0]  sum_y;
@@ -465,14 +477,32 @@ module krems_fit_lane #(
   logic [20:0]        sum_z_weighted;
   logic signed [20:0] sum_xz;
 
-  // decoded a cycle ahead, because they reach every accumulator bit
-  always_ff @(posedge clk_fit or negedge rst_n) begin
-    if (!rst_n) begin
-      accumulate <= 1'b0;
-      first <= 1'b0;
-    end else begin
-      accumulate <= ((count >= 5'd1) && (count <= 5'd5)) || ((count >= 5'd16) && (count <= 5'd20));
-      first <= (count == 5'd1) || (count == 5'd16);
+  // decoded a cycle ahead and copied per sum, because they reach every accumulator bit
+  logic accumulate_next;
+  logic first_next;
+
+  assign accumulate_next = ((count >= 5'd1) && (count <= 5'd5)) || ((count >= 5'd16) && (count <= 5'd20));
+  assign first_next = (count == 5'd1) || (count == 5'd16);
+
+  for (genvar copy = 0; copy < 9; copy++) begin : g_accumulate
+    (* keep *)
+    always_ff @(posedge clk_fit or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulate[copy] <= 1'b0;
+      end else begin
+        accumulate[copy] <= accumulate_next;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 10; copy++) begin : g_first
+    (* keep *)
+    always_ff @(posedge clk_fit or negedge rst_n) begin
+      if (!rst_n) begin
+        first[copy] <= 1'b0;
+      end else begin
+        first[copy] <= first_next;
+      end
     end
   end
 
@@ -487,12 +517,12 @@ module krems_fit_lane #(
     for (int moment = 0; moment < 6; moment++) begin
       moment_rows[moment] = '0;
     end
-    moment_rows[0][5] = first ? 22'd0 : 22'(sum_0);
-    moment_rows[1][5] = first ? 22'd0 : 22'(sum_x);
-    moment_rows[2][5] = first ? 22'd0 : 22'(sum_y);
-    moment_rows[3][5] = first ? 22'd0 : 22'(sum_xx);
-    moment_rows[4][5] = first ? 22'd0 : 22'(sum_yy);
-    moment_rows[5][5] = first ? 22'd0 : 22'(sum_xy);
+    moment_rows[0][5] = first[0] ? 22'd0 : 22'(sum_0);
+    moment_rows[1][5] = first[1] ? 22'd0 : 22'(sum_x);
+    moment_rows[2][5] = first[2] ? 22'd0 : 22'(sum_y);
+    moment_rows[3][5] = first[3] ? 22'd0 : 22'(sum_xx);
+    moment_rows[4][5] = first[4] ? 22'd0 : 22'(sum_yy);
+    moment_rows[5][5] = first[5] ? 22'd0 : 22'(sum_xy);
     for (int row = 0; row < 5; row++) begin
       moment_rows[0][row] = 22'(weight[row]);
       moment_rows[2][row] = scaled_term(22'(weight[row]), row - 2);
@@ -570,9 +600,9 @@ module krems_fit_lane #(
   logic [17:0][20:0] yz_packed;
 
   always_comb begin
-    z_packed[20] = first ? 21'd0 : sum_z;
+    z_packed[20] = first[6] ? 21'd0 : sum_z;
     z_packed[21] = depth_bias(1'b0);
-    yz_packed[16] = first ? 21'd0 : sum_yz;
+    yz_packed[16] = first[7] ? 21'd0 : sum_yz;
     yz_packed[17] = depth_bias(1'b1);
     for (int row = 0; row < 5; row++) begin
       for (int bit_index = 0; bit_index < 4; bit_index++) begin
@@ -606,23 +636,39 @@ module krems_fit_lane #(
 
   // sum_z_weighted collects the running sum_z, so that sum_xz = 2 sum_z - sum_z_weighted
   krems_add #(.WIDTH(21)) u_z_weighted (
-    .a         (first ? 21'd0 : sum_z_weighted),
-    .b         (first ? 21'd0 : sum_z),
+    .a         (first[8] ? 21'd0 : sum_z_weighted),
+    .b         (first[9] ? 21'd0 : sum_z),
     .carry_in  (1'b0),
     .sum       (z_weighted_total),
     .carry_out (unused_weighted_carry)
   );
 
   always_ff @(posedge clk_fit) begin
-    if (accumulate) begin
+    if (accumulate[0]) begin
       sum_0 <= g_moment[0].total;
+    end
+    if (accumulate[1]) begin
       sum_x <= g_moment[1].total;
+    end
+    if (accumulate[2]) begin
       sum_y <= g_moment[2].total;
+    end
+    if (accumulate[3]) begin
       sum_xx <= g_moment[3].total;
+    end
+    if (accumulate[4]) begin
       sum_yy <= g_moment[4].total;
+    end
+    if (accumulate[5]) begin
       sum_xy <= g_moment[5].total;
+    end
+    if (accumulate[6]) begin
       sum_z <= z_total;
+    end
+    if (accumulate[7]) begin
       sum_yz <= yz_total;
+    end
+    if (accumulate[8]) begin
       sum_z_weighted <= z_weighted_total;
     end
   end

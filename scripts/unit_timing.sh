@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/unit_timing
+build=$root/build/unit_timing${ABC_DELAY:+_$ABC_DELAY}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell
 lib=$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export TMPDIR=/tmp
@@ -15,7 +15,7 @@ for unit in add compress sum multiply divide_step plane_solve screen fit_lane cl
   files="$files rtl/krems_$unit.sv"
 done
 
-printf "strash\ndch\nmap -D 6000\ntopo\n" > "$build/speed.abc"
+printf "strash\ndch\nmap -D %s\ntopo\n" "${ABC_DELAY:-6000}" > "$build/speed.abc"
 
 # synthesis, every module in parallel
 for top in $modules; do
