@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/unit_timing${ABC_DELAY:+_$ABC_DELAY}
+build=$root/build/unit_timing
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell
 lib=$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export TMPDIR=/tmp
@@ -15,7 +15,7 @@ for unit in add compress sum multiply divide_step plane_solve screen fit_lane cl
   files="$files rtl/krems_$unit.sv"
 done
 
-printf "strash\ndch\nmap -D %s\ntopo\n" "${ABC_DELAY:-6000}" > "$build/speed.abc"
+printf "strash\ndch\nmap -D 6000\ntopo\n" > "$build/speed.abc"
 
 # synthesis, every module in parallel
 for top in $modules; do
@@ -41,7 +41,10 @@ wait
 for top in $modules; do
   log=$build/$top.timing.log
   echo "$top"
-  grep -m 1 " cells$" "$build/$top.stat"
-  grep -m 1 "Chip area" "$build/$top.stat"
-  grep -e "^fanout" -e "^flops" -e "^Startpoint" -e "^Endpoint" -e "data arrival time" "$log" | sort -u
+  echo "  cells $(grep -m 1 " cells$" "$build/$top.stat" | awk '{print $1}')"
+  echo "  area $(grep -m 1 "Chip area" "$build/$top.stat" | awk '{print $NF}')"
+  grep -e "^flops" -e "^fanout" "$log" | sed 's/^/  /'
+  echo "  worst $(grep -m 1 "data arrival time" "$log" | awk '{print $1}')"
+  grep -m 1 "^Startpoint" "$log" | sed 's/^Startpoint: /  from /; s/ (.*//'
+  grep -m 1 "^Endpoint:" "$log" | sed 's/^Endpoint: /  to /; s/ (.*//'
 done
