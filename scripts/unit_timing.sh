@@ -43,7 +43,7 @@ for top in $modules; do
   echo "$top"
   echo "  cells $(grep -m 1 " cells$" "$build/$top.stat" | awk '{print $1}')"
   echo "  area $(grep -m 1 "Chip area" "$build/$top.stat" | awk '{print $NF}')"
-  grep -e "^flops" -e "^fanout" "$log" | sed 's/^/  /'
+  grep -e "^flops" -e "^fanout" -e "^nets above" "$log" | sed 's/^/  /'
   echo "  worst $(grep -m 1 "data arrival time" "$log" | awk '{print $1}')"
   grep -m 1 "^Startpoint" "$log" | sed 's/^Startpoint: /  from /; s/ (.*//'
   grep -m 1 "^Endpoint:" "$log" | sed 's/^Endpoint: /  to /; s/ (.*//'

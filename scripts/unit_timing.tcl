@@ -13,6 +13,7 @@ set_wire_rc -resistance 0.0001 -capacitance 0.0001
 # loads of every signal net, clock and reset trees excluded
 set most 0
 set most_net ""
+set crowded 0
 set flops 0
 foreach net [[ord::get_db_block] getNets] {
   set loads 0
@@ -26,6 +27,9 @@ foreach net [[ord::get_db_block] getNets] {
       incr loads
     }
   }
+  if {!$tree && $loads > 16} {
+    incr crowded
+  }
   if {!$tree && $loads > $most} {
     set most $loads
     set most_net [$net getName]
@@ -37,6 +41,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "fanout $most $most_net"
+puts "nets above 16 loads $crowded"
 puts "flops $flops"
 
 # placement only gives the fanout repair its load positions, the wires carry almost no delay
