@@ -1,80 +1,188 @@
 Lane synthesis
 ==============
 
-The fit lane, the screen and the plane solver were synthesized alone against the slow corner library (1.08 V, 125 C) and timed with OpenROAD at 8.51 ns with 0.25 ns uncertainty. The lane figure includes its own solver, column store and clock gate. The screen figure includes its narrow solver and the window entries for LANES = 4. The solver figure is the lane configuration of ``krems_plane_solve``.
+The fit lane, the screen and the plane solver are synthesized one at a time against the slow corner library (1.08 V, 125 C) and timed alone with OpenROAD at 8.51 ns. The lane figure includes its own solver, column store and clock gates. The screen figure includes its narrow solver and the window entries for LANES = 3. The solver figure is the lane configuration of ``krems_plane_solve``.
 
-The RTL was the following set of files, identified by their git blob hashes.
+The unit target is a register-to-register arrival of at most 5.0 ns, clock-to-output included and setup excluded, after fanout repair alone, with no net above 16 loads before that repair. It leaves room for the wires, the clock tree, the 0.25 ns uncertainty and the setup time of a 5 mm die.
 
-.. list-table::
-   :header-rows: 1
+Measurement
+-----------
 
-   * - file
-     - blob
-   * - ``rtl/krems_add.sv``
-     - e63034e0f8f27f0ddccc50c2c010a7a053bbfcbb
-   * - ``rtl/krems_compress.sv``
-     - 4c8978095f42be97ad5e8e43b8157e10544b0fd2
-   * - ``rtl/krems_sum.sv``
-     - 57c1937a8910ae0b72c8dc8fde3b99e48fe934c1
-   * - ``rtl/krems_multiply.sv``
-     - 9c8655f5842f30afbb6d4ea5d22312097ed12267
-   * - ``rtl/krems_divide_step.sv``
-     - 36d0d3d1130a551761c332038bd14c0a2f7169e1
-   * - ``rtl/krems_plane_solve.sv``
-     - c489c8bf115ec3534d42bb0e3ea4891441b785b4
-   * - ``rtl/krems_screen.sv``
-     - 6d527dae1a392de32816c1db9933ecd21b73aa76
-   * - ``rtl/krems_fit_lane.sv``
-     - a368a79a6b35409f3e64d3e8e043524f0480c5df
-   * - ``rtl/krems_clock_gate.sv``
-     - 48105478ba664acea6a359147cd0791d8b6eb7af
+``scripts/unit_timing.sh`` reproduces every figure below from the worktree root and writes its netlists, logs and reports to ``build/unit_timing``. Each module is synthesized with::
+
+   yosys -p "read_liberty -lib $LIB; read_slang $FILES --top TOP; synth -top TOP -flatten -noabc;
+             dfflibmap -liberty $LIB; abc -liberty $LIB -script speed.abc; chformal -remove;
+             opt_clean; rename -wire -suffix _reg t:sg13g2_df*; stat -liberty $LIB; write_verilog -noattr TOP.v"
+
+``LIB`` is ``sg13g2_stdcell_slow_1p08V_125C.lib`` of the PDK and ``speed.abc`` holds the four lines ``strash``, ``dch``, ``map -D 6000`` and ``topo``. The screen is read with ``-G LANES=3``. The ``rename`` step only gives the flops the names of their registers.
+
+OpenROAD reads the netlist with the PDK LEF files and constrains it with ``create_clock -period 8.51``, ``set_clock_uncertainty 0.25`` and zero input and output delays. The loads of every signal net are counted first, leaving out the nets that reach a clock, gate or reset pin. The netlist is then placed at 40% utilization only so that fanout repair knows where its loads are, the wire resistance and capacitance are set to 0.0001 per unit, and ``set_max_fanout 16`` with ``repair_design`` is the only repair. ``repair_timing`` does not run, so every cell keeps the size that ABC chose.
 
 Results
 -------
+
+The RTL before the change is commit edae0e7 and the RTL after it is commit 6ada8a0. Later commits change only the script and this record.
 
 .. list-table::
    :header-rows: 1
 
    * - module
+     - RTL
      - cells
      - flops
      - area (um2)
-     - worst path after repair (ns)
-     - worst path
+     - worst path (ns)
+     - from
+     - to
+     - most loads on one net
+     - nets above 16 loads
    * - ``krems_plane_solve``
+     - before
      - 17,075
      - 686
      - 184,537
-     - 6.78
-     - divisor to the determinant stage
+     - 10.40
+     - ``product[2]``
+     - ``dividend_limit``
+     - 288 (``start``)
+     - 227
+   * - ``krems_plane_solve``
+     - after
+     - 16,640
+     - 653
+     - 178,046
+     - 8.65
+     - ``top_copy[2]``
+     - ``stage1_remainder[2]``
+     - 63 (``numerator[43]``)
+     - 242
    * - ``krems_fit_lane``
+     - before
      - 28,368
-     - 1,533
+     - 1,534
      - 320,241
-     - 7.20
-     - divisor to the remainder of divide stage 2
+     - 12.99
+     - ``weight_column[3]``
+     - ``weight[7]``
+     - 746 (accumulator enable)
+     - 320
+   * - ``krems_fit_lane``
+     - after
+     - 27,383
+     - 1,763
+     - 318,634
+     - 9.61
+     - ``u_solve.top_copy[3]``
+     - ``u_solve.stage1_remainder[9]``
+     - 57 (inside the divider)
+     - 311
    * - ``krems_screen``
-     - 29,012
-     - 2,476
-     - 358,994
-     - 6.76
-     - divisor to the column bus
+     - before
+     - 26,163
+     - 2,019
+     - 316,222
+     - 9.25
+     - ``u_solve.divisor[2]``
+     - ``u_solve.stage1_remainder[2]``
+     - 896 (entry write select)
+     - 190
+   * - ``krems_screen``
+     - after
+     - 25,255
+     - 2,144
+     - 314,629
+     - 8.09
+     - ``u_solve.stage2_dividend[1]``
+     - ``plane_b[6]``
+     - 553 (input ``res_shift[0]``)
+     - 296
 
-The worst path includes the flop clock-to-output time and excludes setup. With the 0.25 ns uncertainty and a setup time of about 0.25 ns the lane path leaves about 0.8 ns for wires. The figures are roughly five times the planned 5,500 cells for a lane and eight times the planned 3,500 cells for the screen. About 17,000 cells of each lane are its solver: three Booth multipliers of 21 by 21 bits, three cofactor units with two 11 by 11 products each, and a radix-4 divider pipeline of 13 quotient bits with four trial subtractions per step.
+The worst arrival of each pipeline stage shows where the time now goes. Each figure is the latest endpoint of that stage.
 
-Commands
---------
+.. list-table::
+   :header-rows: 1
 
-Each module was synthesized with the following yosys command, where ``FILES`` is the list above and ``speed.abc`` holds the four lines ``strash``, ``dch``, ``map -D 6000`` and ``topo``::
+   * - module
+     - stage (endpoint)
+     - before (ns)
+     - after (ns)
+   * - ``krems_fit_lane``
+     - weight step (``weight``)
+     - 12.99
+     - 8.50
+   * - ``krems_fit_lane``
+     - cofactors (``u_solve.operand_a``)
+     - 10.82
+     - 8.80
+   * - ``krems_fit_lane``
+     - divide stage 1 (``u_solve.stage1_remainder``)
+     - 9.54
+     - 9.61
+   * - ``krems_fit_lane``
+     - solver result to the plane (``plane_a``)
+     - 9.00
+     - 8.60
+   * - ``krems_fit_lane``
+     - depth sums (``sum_yz``)
+     - 7.90
+     - 7.91
+   * - ``krems_plane_solve``
+     - cofactors (``operand_a``)
+     - 10.45
+     - 7.75
+   * - ``krems_plane_solve``
+     - numerator (``dividend_limit``)
+     - 10.40
+     - 7.86
+   * - ``krems_plane_solve``
+     - determinant (``divisor``)
+     - 8.00
+     - 6.88
+   * - ``krems_plane_solve``
+     - divide stage 1 (``stage1_remainder``)
+     - 9.45
+     - 8.65
+   * - ``krems_screen``
+     - column sums (``column_z``)
+     - 9.21
+     - 7.51
+   * - ``krems_screen``
+     - divide stage 1 (``u_solve.stage1_remainder``)
+     - 9.26
+     - 7.89
+   * - ``krems_screen``
+     - solver result to the plane (``plane_a``)
+     - 8.30
+     - 8.09
 
-   yosys -p "read_liberty -lib $LIB; read_slang $FILES --top TOP; synth -top TOP -flatten -noabc;
-             dfflibmap -liberty $LIB; abc -liberty $LIB -script speed.abc; chformal -remove;
-             opt_clean; stat -liberty $LIB; write_verilog -noattr TOP.v"
+No module meets the 5.0 ns target. Every module is now limited by the divider, whose stages each hold two radix-4 steps of three 17-bit trial subtractions and a select, about 4 ns a step with the cells ABC chooses. The figures also move between runs whose netlists differ only in their names, because placement and therefore the fanout trees change. Two such runs of the lane before the change gave 12.13 and 12.99 ns. The divide stage 1 of the lane (9.54 and 9.61 ns) is within that spread, although the same stage of the solver alone improved from 9.45 to 8.65 ns.
 
-``LIB`` is ``sg13g2_stdcell_slow_1p08V_125C.lib`` of the PDK. The netlist was then read into OpenROAD with the PDK LEF files, constrained with ``create_clock -period 8.51``, ``set_clock_uncertainty 0.25`` and zero input and output delays, and repaired with ``set_max_fanout 16``, ``repair_design`` and ``repair_timing -setup -setup_margin 1.26`` before ``report_checks``. Wire resistance and capacitance were set to 0.0001 per unit, so the paths carry gate delays only.
+Changes
+-------
+
+Fit lane
+~~~~~~~~
+
+The residual is split over two cycles. In the cycle in which a column is loaded (from the bus in pass 1, from the column store in pass 2), each row registers ``4 d + 1`` and the negated plane term ``a dx + b dy + c`` of that column, so the weight step adds only two flops before the normalization. The part ``a dx + c`` is kept as a running sum that starts at ``c - a`` and grows by ``a`` each column. Column 0 cannot wait for b, because b of plane 1 is written only at the end of cycle 15. Its depth row therefore takes ``4 d + 2 a - c`` with the carries of the negation, and its plane register takes ``b dy`` straight from the solver output (or from ``bus_b0`` in pass 1).
+
+The normalization takes the window of four bits of ``16 |r|`` that starts at bit ``NORM_SHIFT + 4 - p``, limited to 0 to 20, which covers the left shifts as well. The window is selected by a one-hot position decoded at the window start, and both signs of r are evaluated so that the sign only chooses between two table indices. The table look-up uses a decoded index. The column store has its own clock gate and no longer needs a shift enable.
+
+Every wide control (idle, pass 2, column 0, accumulate, first column) is decoded a cycle ahead and copied so that one copy drives a few dozen loads at most. The solver start is given a cycle early so that the solver can make its own copies. The lane cycle table is unchanged: columns in cycles 0 to 4, weights in cycles 1 to 5 and 16 to 20, plane 1 at cycle 15, plane 2 at cycle 30 and the result in cycle 31.
+
+Plane solve
+~~~~~~~~~~~
+
+The start input is replaced by ``prepare``, one cycle earlier, and the first four sequence steps are copied per group of loads. The Booth-coded operand of the square term in unit 2 has one select copy per bit, because synthesis spreads that select over every partial product. The three products of a stage now leave it as one carry-save pair, which removes 176 flops in the lane and moves three compressor levels out of the determinant and numerator stages. Each divide stage has its own copy of the divisor and its triple, and the top quotient bit has one copy per multiple it selects. The latency and the results are unchanged.
+
+Screen
+~~~~~~
+
+The write, fresh and read entry pointers are copied per pixel. Each copy counts for itself, so that none of them drives more than one pixel of every entry. The column bus is selected by one registered line per entry and column, copied per row, and is written every cycle, so it carries zeros between windows. ``bus_valid`` and the timing of every bus field are unchanged.
 
 Flow notes
 ----------
+
+Synthesis merges flops that have the same inputs, even under ``(* keep *)`` when they are bits of one register. A copy therefore needs its own ``always_ff`` with ``(* keep *)``, as the copies in these three modules have. The full flow was not run on this RTL, so it is not known whether its synthesis keeps the copies apart too.
 
 The adders, carry-save trees and Booth multipliers are written as explicit gate structures (Sklansky prefix adders and 3:2 compressor trees). The default ``synth`` script runs ``abc -fast`` for area, and the default ``abc -D`` script (``&dch -f; &nf``) also recovers area. Both turn the prefix adders back into ripple chains, so ``-noabc`` and a delay-oriented ABC script must be used for this RTL. A 44-bit ``krems_add`` between flops shows the effect:
 
@@ -94,11 +202,20 @@ The adders, carry-save trees and Booth multipliers are written as explicit gate 
      - 460
      - 2.72
 
-The unbuffered ABC netlists fail by 6 to 27 ns, which is almost entirely the delay of control nets with fanouts of 100 to 300 (stage selects, the determinant shift and the accumulator clear). ``repair_design`` and ``repair_timing`` bring every endpoint under 7.3 ns without moving any logic. The lane decodes its accumulator controls and the solver start one cycle ahead for this reason.
-
 The immediate assertions of the lane and the screen reach the yosys netlist as ``assert`` statements, which OpenROAD cannot read, so ``chformal -remove`` must run before the netlist is written.
+
+The first synthesis of these units (runs record S1) was repaired with ``repair_design`` and ``repair_timing -setup -setup_margin 1.26``, which resized cells until every endpoint was under 7.3 ns. It gave 6.78 ns for the solver, 7.20 ns for the lane and 6.76 ns for the screen. Those figures are not comparable with the ones above, which use fanout repair alone.
+
+Open items
+----------
+
+The divider cannot reach 5.0 ns with two restoring radix-4 steps a cycle, and the cycle table leaves no cycle to spread the six steps further, because b of plane 1 must be in flops at the end of cycle 15 for the first pass 2 column. A divider with a carry-save remainder and quotient digits chosen from a few top bits (SRT) would reduce each step to one compressor level and a small table, at the cost of a normalized divisor and a final correction. A radix-16 stage of fifteen parallel comparisons would halve the serial depth, but by an estimate from the present adders it would add about 3,000 cells to each solver.
+
+The lane weight step still holds a 17-bit addition, the window selection, the addition of Q and the table look-up, because column 0 of pass 2 cannot take b before cycle 16. The solver output path (the last divide stage, the negation and the limit) ends in the plane registers and in the column 0 plane register of the lane.
+
+About 240 to 310 nets per module still have more than 16 loads before repair. Most are nodes inside the prefix adders, the Booth selects and the divide step selects that ABC shares. The largest in the screen is the ``res_shift`` input, which reaches every pixel's residual shift, and the screen's ``window_valid`` input reaches every entry. Input nets were not counted against the register-to-register figure.
 
 Not checked
 -----------
 
-No placement was run, so wire delay and the clock tree are missing, and the skew between ``clk`` and the gated lane clock is not modelled. The screen capture path from ``window_pixel`` was timed with a zero input delay, which holds only if the window unit drives the window from flops. The fast corner and hold were not checked.
+No placement of the full block was run on this RTL, so the wire delay, the clock tree and the skew between ``clk`` and the gated lane clocks are missing. The fast corner and hold were not checked. The screen was timed with a zero input delay, which holds only if the window unit drives the window from flops.
