@@ -134,7 +134,7 @@ module krems_fit_lane #(
     end
   end
 
-  // a load while idle is overwritten in cycle 0, the only idle cycle that reaches the next cycle
+  // loaded in every idle cycle, so the value kept is that of cycle 0
   always_ff @(posedge clk) begin
     if (idle[0]) begin
       centre_depth <= bus_centre_depth;

@@ -197,8 +197,7 @@ module krems_plane_solve #(
     end
   end
 
-  // products: determinant, then numerators of c, a and b, with operands chosen a cycle ahead;
-  // each product is kept in carry-save form and added up in the next stage
+  // products: determinant, then numerators of c, a and b, with operands chosen a cycle ahead
   logic [2:0][COF_BITS-1:0]     product_a;
   logic [2:0][SUMZ_BITS-1:0]    product_b;
   logic [2:0][COF_BITS-1:0]     operand_a;

@@ -155,7 +155,7 @@ The worst arrival of each pipeline stage shows where the time now goes. Each fig
      - 8.30
      - 8.09
 
-No module meets the 5.0 ns target. Every module is now limited by the divider, whose stages each hold two radix-4 steps of three 17-bit trial subtractions and a select, about 4 ns a step with the cells ABC chooses. The figures also move between runs whose netlists differ only in their names, because placement and therefore the fanout trees change. Two such runs of the lane before the change gave 12.13 and 12.99 ns. The divide stage 1 of the lane (9.54 and 9.61 ns) is within that spread, although the same stage of the solver alone improved from 9.45 to 8.65 ns.
+No module meets the 5.0 ns target. Without ``repair_timing`` almost every cell is a drive-1 cell, and with three to eight loads each gate costs 0.2 to 0.3 ns, so 5.0 ns leaves room for about 16 to 18 gates after the clock-to-output time. Every module is now limited by the divider, whose stages each hold two radix-4 steps of three 17-bit trial subtractions and a select, about 4 ns a step with the cells ABC chooses. The figures also move between runs whose netlists differ only in their names, because placement and therefore the fanout trees change. Two such runs of the lane before the change gave 12.13 and 12.99 ns. The divide stage 1 of the lane (9.54 and 9.61 ns) is within that spread, although the same stage of the solver alone improved from 9.45 to 8.65 ns.
 
 Changes
 -------
