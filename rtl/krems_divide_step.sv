@@ -18,20 +18,16 @@ module krems_divide_step (
     );
   end
 
-  // multiple 0 never exceeds the remainder, so the last branch takes its difference
+  // the trials fit in order, so each select is one fit without the next
+  logic [3:0] select;
+
+  assign select = {fits[3], fits[2] & ~fits[3], fits[1] & ~fits[2], ~fits[1]};
+  assign quotient = {fits[2], fits[3] | (fits[1] & ~fits[2])};
+
   always_comb begin
-    if (fits[3]) begin
-      quotient = 2'd3;
-      remainder_next = difference[3][13:0];
-    end else if (fits[2]) begin
-      quotient = 2'd2;
-      remainder_next = difference[2][13:0];
-    end else if (fits[1]) begin
-      quotient = 2'd1;
-      remainder_next = difference[1][13:0];
-    end else begin
-      quotient = 2'd0;
-      remainder_next = difference[0][13:0];
+    remainder_next = '0;
+    for (int index = 0; index < 4; index++) begin
+      remainder_next = remainder_next | ({14{select[index]}} & difference[index][13:0]);
     end
   end
 
