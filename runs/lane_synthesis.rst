@@ -21,7 +21,7 @@ OpenROAD reads the netlist with the PDK LEF files and constrains it with ``creat
 Results
 -------
 
-The RTL before the change is commit edae0e7 and the RTL after it is commit 6ada8a0. Later commits change only the script and this record.
+The RTL before the change is commit edae0e7 and the RTL after it is commit e34162f. Later commits change only the script and this record.
 
 .. list-table::
    :header-rows: 1
@@ -48,14 +48,14 @@ The RTL before the change is commit edae0e7 and the RTL after it is commit 6ada8
      - 227
    * - ``krems_plane_solve``
      - after
-     - 16,640
+     - 16,537
      - 653
-     - 178,046
-     - 8.65
-     - ``top_copy[2]``
-     - ``stage1_remainder[2]``
-     - 63 (``numerator[43]``)
-     - 242
+     - 177,136
+     - 8.20
+     - ``stage_divisor[14]``
+     - ``stage2_remainder[13]``
+     - 62 (``numerator[43]``)
+     - 226
    * - ``krems_fit_lane``
      - before
      - 28,368
@@ -68,14 +68,14 @@ The RTL before the change is commit edae0e7 and the RTL after it is commit 6ada8
      - 320
    * - ``krems_fit_lane``
      - after
-     - 27,383
+     - 27,422
      - 1,763
-     - 318,634
-     - 9.61
-     - ``u_solve.top_copy[3]``
-     - ``u_solve.stage1_remainder[9]``
-     - 57 (inside the divider)
-     - 311
+     - 318,218
+     - 8.86
+     - ``u_solve.stage_divisor[14]``
+     - ``u_solve.stage2_remainder[12]``
+     - 62 (inside the solver)
+     - 297
    * - ``krems_screen``
      - before
      - 26,163
@@ -88,14 +88,14 @@ The RTL before the change is commit edae0e7 and the RTL after it is commit 6ada8
      - 190
    * - ``krems_screen``
      - after
-     - 25,255
+     - 25,223
      - 2,144
-     - 314,629
-     - 8.09
-     - ``u_solve.stage2_dividend[1]``
-     - ``plane_b[6]``
-     - 553 (input ``res_shift[0]``)
-     - 296
+     - 314,485
+     - 8.61
+     - ``u_solve.top_copy[1]``
+     - ``u_solve.stage1_remainder[10]``
+     - 552 (input ``res_shift[0]``)
+     - 280
 
 The worst arrival of each pipeline stage shows where the time now goes. Each figure is the latest endpoint of that stage.
 
@@ -109,53 +109,69 @@ The worst arrival of each pipeline stage shows where the time now goes. Each fig
    * - ``krems_fit_lane``
      - weight step (``weight``)
      - 12.99
-     - 8.50
+     - 8.41
    * - ``krems_fit_lane``
      - cofactors (``u_solve.operand_a``)
      - 10.82
-     - 8.80
+     - 7.99
+   * - ``krems_fit_lane``
+     - determinant (``u_solve.divisor``)
+     - 7.79
+     - 8.71
+   * - ``krems_fit_lane``
+     - numerator (``u_solve.dividend_limit``)
+     - 7.91
+     - 8.59
    * - ``krems_fit_lane``
      - divide stage 1 (``u_solve.stage1_remainder``)
      - 9.54
-     - 9.61
+     - 8.50
+   * - ``krems_fit_lane``
+     - divide stage 2 (``u_solve.stage2_remainder``)
+     - 9.83
+     - 8.86
    * - ``krems_fit_lane``
      - solver result to the plane (``plane_a``)
      - 9.00
-     - 8.60
+     - 8.38
    * - ``krems_fit_lane``
      - depth sums (``sum_yz``)
      - 7.90
-     - 7.91
+     - 7.79
    * - ``krems_plane_solve``
      - cofactors (``operand_a``)
      - 10.45
-     - 7.75
+     - 7.58
    * - ``krems_plane_solve``
      - numerator (``dividend_limit``)
      - 10.40
-     - 7.86
+     - 7.51
    * - ``krems_plane_solve``
      - determinant (``divisor``)
      - 8.00
-     - 6.88
+     - 7.36
    * - ``krems_plane_solve``
      - divide stage 1 (``stage1_remainder``)
      - 9.45
-     - 8.65
+     - 8.01
+   * - ``krems_plane_solve``
+     - divide stage 2 (``stage2_remainder``)
+     - 9.29
+     - 8.20
    * - ``krems_screen``
      - column sums (``column_z``)
      - 9.21
-     - 7.51
+     - 6.90
    * - ``krems_screen``
      - divide stage 1 (``u_solve.stage1_remainder``)
      - 9.26
-     - 7.89
+     - 8.61
    * - ``krems_screen``
      - solver result to the plane (``plane_a``)
      - 8.30
-     - 8.09
+     - 7.46
 
-No module meets the 5.0 ns target. Without ``repair_timing`` almost every cell is a drive-1 cell, and with three to eight loads each gate costs 0.2 to 0.3 ns, so 5.0 ns leaves room for about 16 to 18 gates after the clock-to-output time. Every module is now limited by the divider, whose stages each hold two radix-4 steps of three 17-bit trial subtractions and a select, about 4 ns a step with the cells ABC chooses. The figures also move between runs whose netlists differ only in their names, because placement and therefore the fanout trees change. Two such runs of the lane before the change gave 12.13 and 12.99 ns. The divide stage 1 of the lane (9.54 and 9.61 ns) is within that spread, although the same stage of the solver alone improved from 9.45 to 8.65 ns.
+No module meets the 5.0 ns target. Without ``repair_timing`` almost every cell is a drive-1 cell, and with three to eight loads each gate costs 0.2 to 0.3 ns, so 5.0 ns leaves room for about 16 to 18 gates after the clock-to-output time. Every module is now limited by the divider, whose stages each hold two radix-4 steps of three 17-bit trial subtractions and a select, about 4 ns a step with the cells ABC chooses. The figures also move between runs whose netlists differ only in their names, because placement and therefore the fanout trees change. Two such runs of the lane before the change gave 12.13 and 12.99 ns, so differences below about 1 ns between single stages, such as the determinant and numerator stages of the lane, are not significant.
 
 Changes
 -------
@@ -172,7 +188,7 @@ Every wide control (idle, pass 2, column 0, accumulate, first column) is decoded
 Plane solve
 ~~~~~~~~~~~
 
-The start input is replaced by ``prepare``, one cycle earlier, and the first four sequence steps are copied per group of loads. The Booth-coded operand of the square term in unit 2 has one select copy per bit, because synthesis spreads that select over every partial product. The three products of a stage now leave it as one carry-save pair, which removes 176 flops in the lane and moves three compressor levels out of the determinant and numerator stages. Each divide stage has its own copy of the divisor and its triple, and the top quotient bit has one copy per multiple it selects. The latency and the results are unchanged.
+The start input is replaced by ``prepare``, one cycle earlier, and the first four sequence steps are copied per group of loads. The Booth-coded operand of the square term in unit 2 has one select copy per bit, because synthesis spreads that select over every partial product. The three products of a stage now leave it as one carry-save pair, which removes 176 flops in the lane and moves three compressor levels out of the determinant and numerator stages. Each divide stage has its own copy of the divisor and its triple, and the top quotient bit has one copy per multiple it selects. A divide step chooses its remainder with one-hot selects, each formed from two adjacent trial results, because the trials fit in order. The latency and the results are unchanged.
 
 Screen
 ~~~~~~
