@@ -183,7 +183,7 @@ The residual is split over two cycles. In the cycle in which a column is loaded 
 
 The normalization takes the window of four bits of ``16 |r|`` that starts at bit ``NORM_SHIFT + 4 - p``, limited to 0 to 20, which covers the left shifts as well. The window is selected by a one-hot position decoded at the window start, and both signs of r are evaluated so that the sign only chooses between two table indices. The table look-up uses a decoded index. The column store has its own clock gate and no longer needs a shift enable.
 
-Every wide control (idle, pass 2, column 0, accumulate, first column) is decoded a cycle ahead and copied so that one copy drives a few dozen loads at most. The solver start is given a cycle early so that the solver can make its own copies. The lane cycle table is unchanged: columns in cycles 0 to 4, weights in cycles 1 to 5 and 16 to 20, plane 1 at cycle 15, plane 2 at cycle 30 and the result in cycle 31.
+Every wide control (idle, pass 2, column 0, accumulate, first column) is decoded a cycle ahead and copied so that one copy drives about 20 loads at most. The solver start is given a cycle early so that the solver can make its own copies. The lane cycle table is unchanged: columns in cycles 0 to 4, weights in cycles 1 to 5 and 16 to 20, plane 1 at cycle 15, plane 2 at cycle 30 and the result in cycle 31.
 
 Plane solve
 ~~~~~~~~~~~
@@ -229,7 +229,7 @@ The divider cannot reach 5.0 ns with two restoring radix-4 steps a cycle, and th
 
 The lane weight step still holds a 17-bit addition, the window selection, the addition of Q and the table look-up, because column 0 of pass 2 cannot take b before cycle 16. The solver output path (the last divide stage, the negation and the limit) ends in the plane registers and in the column 0 plane register of the lane.
 
-About 240 to 310 nets per module still have more than 16 loads before repair. Most are nodes inside the prefix adders, the Booth selects and the divide step selects that ABC shares. The largest in the screen is the ``res_shift`` input, which reaches every pixel's residual shift, and the screen's ``window_valid`` input reaches every entry. Input nets were not counted against the register-to-register figure.
+About 230 to 300 nets per module still have more than 16 loads before repair. They were not traced one by one, and the largest of the lane and the solver is a node that ABC builds inside the solver (62 loads). The largest in the screen is the ``res_shift`` input, which reaches every pixel's residual shift, and the screen's ``window_valid`` input reaches every entry. Input nets were not counted against the register-to-register figure.
 
 Not checked
 -----------
