@@ -69,8 +69,74 @@ module krems_fit_lane #(
     end
   end
 
+  // controls, registered a cycle ahead and copied by group of loads
+  logic busy_next;
+
+  assign busy_next = start || (busy && (count != 5'd31));
+
+  logic [2:0]  idle;
+  logic [17:0] pass_two;
+  logic [5:0]  column_zero;
+  logic [9:0]  column_load;
+  logic [15:0] column_copy;
+  logic        centre_weight;
+
+  logic idle_next;
+  logic pass_two_next;
+  logic column_zero_next;
+
+  assign idle_next = !busy_next;
+  assign pass_two_next = busy && (count >= 5'd14) && (count <= 5'd18);
+  assign column_zero_next = !busy_next || (busy && (count == 5'd14));
+
+  // one process per copy, with keep, or synthesis merges the copies back into one flop
+  for (genvar copy = 0; copy < 3; copy++) begin : g_idle
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        idle[copy] <= 1'b1;
+      end else begin
+        idle[copy] <= idle_next;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 18; copy++) begin : g_pass_two
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pass_two[copy] <= 1'b0;
+      end else begin
+        pass_two[copy] <= pass_two_next;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 16; copy++) begin : g_column_zero
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        column_copy[copy] <= 1'b1;
+      end else begin
+        column_copy[copy] <= column_zero_next;
+      end
+    end
+  end
+
+  assign column_zero = column_copy[5:0];
+  assign column_load = column_copy[15:6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      centre_weight <= 1'b0;
+    end else begin
+      centre_weight <= busy && ((count == 5'd2) || (count == 5'd17));
+    end
+  end
+
+  // loaded in every idle cycle, so the value kept is that of cycle 0
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (idle[0]) begin
       centre_depth <= bus_centre_depth;
       centre_amplitude <= bus_centre_amplitude;
       flags <= bus_flags;
@@ -80,8 +146,12 @@ module krems_fit_lane #(
   // the fit datapath runs on its own clock, only for windows that need the passes
   logic gate_enable;
   logic clk_fit;
+  logic store_enable;
+  logic clk_store;
 
   assign gate_enable = start ? start_fit : (busy && fit && (count <= 5'd30));
+  assign store_enable = start ? start_fit
+                              : (busy && fit && ((count <= 5'd4) || ((count >= 5'd15) && (count <= 5'd19))));
 
   krems_clock_gate u_gate (
     .clk_in      (clk),
@@ -90,55 +160,72 @@ module krems_fit_lane #(
     .clk_out     (clk_fit)
   );
 
-  // column store, rotated once more for the second pass
+  krems_clock_gate u_store_gate (
+    .clk_in      (clk),
+    .enable      (store_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_store)
+  );
+
+  // column store, shifted in from the bus and rotated once more for the second pass
   column_t store [0:4];
-  column_t bus_data;
-  logic    rotate;
 
-  assign bus_data = '{valid: bus_pixel_valid, depth: bus_depth, qres: bus_qres};
-  assign rotate = (count >= 5'd15) && (count <= 5'd19);
-
-  always_ff @(posedge clk_fit) begin
-    if (hit || rotate) begin
-      store[4] <= hit ? bus_data : store[0];
-      for (int index = 0; index < 4; index++) begin
-        store[index] <= store[index+1];
+  for (genvar row = 0; row < 5; row++) begin : g_store
+    always_ff @(posedge clk_store) begin
+      if (pass_two[3*row]) begin
+        store[4].depth[row] <= store[0].depth[row];
+      end else begin
+        store[4].depth[row] <= bus_depth[row];
+      end
+      if (pass_two[3*row+1]) begin
+        store[4].valid[row] <= store[0].valid[row];
+        store[4].qres[row] <= store[0].qres[row];
+      end else begin
+        store[4].valid[row] <= bus_pixel_valid[row];
+        store[4].qres[row] <= bus_qres[row];
       end
     end
   end
 
-  // per-window normalization
-  logic signed [5:0] shift_difference;
-  logic              left_next;
-  logic [4:0]        right_next;
-  logic [3:0]        left_shift_next;
-  logic [15:0]       low_mask_next;
-  logic [15:0]       high_mask_next;
-  logic              left;
-  logic [4:0]        right_shift;
-  logic [3:0]        left_shift;
-  logic [15:0]       low_mask;
-  logic [15:0]       high_mask;
-  logic [3:0]        exponent;
-
-  always_comb begin
-    shift_difference = $signed({1'b0, norm_shift}) - $signed({2'b00, bus_exponent});
-    left_next = shift_difference[5];
-    right_next = left_next ? 5'd0 : shift_difference[4:0];
-    left_shift_next = left_next ? 4'(-shift_difference) : 4'd0;
-    for (int index = 0; index < 16; index++) begin
-      low_mask_next[index] = (index < 32'(right_next));
-      high_mask_next[index] = (index >= 32'(right_next) + 4);
+  always_ff @(posedge clk_store) begin
+    for (int index = 0; index < 4; index++) begin
+      store[index] <= store[index+1];
     end
   end
 
+  // per-window normalization: the window of 16 |r| that holds norm(|r|) starts at bit
+  // NORM_SHIFT + 4 - p, limited to 0 to 20, which also covers the left shifts
+  logic signed [6:0] position_next;
+  logic [20:0]       place_next;
+  logic [15:0]       high_mask_next;
+  logic [15:0]       low_mask_next;
+  logic [1:0][20:0]  place;
+  logic [15:0]       high_mask;
+  logic [15:0]       low_mask;
+  logic [3:0]        exponent;
+
+  always_comb begin
+    position_next = $signed({2'b00, norm_shift}) + 7'sd4 - $signed({3'b000, bus_exponent});
+    if (position_next < 7'sd0) begin
+      position_next = 7'sd0;
+    end else if (position_next > 7'sd20) begin
+      position_next = 7'sd20;
+    end
+    for (int index = 0; index < 21; index++) begin
+      place_next[index] = (position_next == 7'(index));
+    end
+    for (int index = 0; index < 16; index++) begin
+      high_mask_next[index] = (7'(index) >= position_next);
+      low_mask_next[index] = (7'(index + 4) < position_next);
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk_fit) begin
-    if (start) begin
-      left <= left_next;
-      right_shift <= right_next;
-      left_shift <= left_shift_next;
-      low_mask <= low_mask_next;
+    if (idle[1]) begin
+      place <= {2{place_next}};
       high_mask <= high_mask_next;
+      low_mask <= low_mask_next;
       exponent <= bus_exponent;
     end
   end
@@ -156,7 +243,7 @@ module krems_fit_lane #(
   logic               solve_negative;
 
   always_ff @(posedge clk_fit) begin
-    if (start) begin
+    if (idle[2]) begin
       plane_a <= bus_a0;
       plane_b <= bus_b0;
       plane_c <= bus_c0;
@@ -173,100 +260,180 @@ module krems_fit_lane #(
     end
   end
 
+  // plane term a dx + c of the next column, kept as a running sum
+  logic signed [13:0] source_a;
+  logic signed [13:0] source_c;
+  logic signed [13:0] source_b;
+  logic [15:0]        term_base;
+  logic [15:0]        term_step;
+  logic [15:0]        term_next;
+  logic [15:0]        term;
+  logic               unused_term_carry;
+
+  assign source_a = pass_two[15] ? plane_a : bus_a0;
+  assign source_c = pass_two[16] ? plane_c : bus_c0;
+  assign source_b = pass_two[17] ? solve_value : bus_b0;
+  assign term_base = column_zero[0] ? 16'(source_c) : term;
+  assign term_step = column_zero[1] ? ~16'(source_a) : 16'(plane_a);
+
+  krems_add #(.WIDTH(16)) u_term (
+    .a         (term_base),
+    .b         (term_step),
+    .carry_in  (column_zero[2]),
+    .sum       (term_next),
+    .carry_out (unused_term_carry)
+  );
+
+  always_ff @(posedge clk_fit) begin
+    term <= term_next;
+  end
+
+  // column 0 takes 2a - c into its depth row now and b dy in the weight step, because b of
+  // plane 1 arrives only at the end of cycle 15
+  logic [16:0] double_a;
+  logic [16:0] inverse_c;
+
+  assign double_a = {17{column_zero[3]}} & (17'(source_a) << 1);
+  assign inverse_c = {17{column_zero[4]}} & ~17'(source_c);
+
   // weights, one column a cycle
-  logic [4:0]       weight_column;
   logic [4:0][3:0]  weight_next;
   logic [4:0][3:0]  weight;
   logic [4:0][11:0] weight_depth;
   logic [4:0]       sum_column;
 
-  always_ff @(posedge clk_fit) begin
-    if (start || (count == 5'd15)) begin
-      weight_column <= 5'b00001;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_column <= '0;
     end else begin
-      weight_column <= {weight_column[3:0], 1'b0};
+      for (int column = 0; column < 5; column++) begin
+        sum_column[column] <= busy && ((count == 5'(column + 1)) || (count == 5'(column + 16)));
+      end
     end
   end
 
   for (genvar row = 0; row < 5; row++) begin : g_weight
     localparam int DY = row - 2;
 
-    logic [4:0][17:0] residual_rows;
-    logic [17:0]      residual;
+    logic [11:0]      source_depth;
+    logic [2:0][16:0] depth_rows;
+    logic [16:0]      depth_term;
+    logic [16:0]      depth_value;
+    logic [16:0]      plane_value;
+    logic [16:0]      b_term;
+    logic [16:0]      first_term;
+    logic [16:0]      term_sum;
+    logic [16:0]      residual;
+    logic             unused_plane_carry;
+    logic             unused_residual_carry;
     logic             negative;
-    logic [15:0]      magnitude;
-    logic [15:0]      right_value;
-    logic             right_saturated;
-    logic             right_carry;
-    logic [4:0]       right_norm;
-    logic [4:0]       left_base;
-    logic [19:0]      left_value;
-    logic [4:0]       left_norm;
-    logic [4:0]       norm;
-    logic [4:0]       index_sum;
     logic [3:0]       index;
-    logic [17:0]      a_scaled;
-    logic [17:0]      b_scaled;
-    logic             centre;
+    logic             keep;
     logic             unused_bits;
 
-    // r = 4 d - a dx - b dy - c, with negated terms as inverted rows plus a carry row
-    always_comb begin
-      a_scaled = 18'(plane_a);
-      b_scaled = 18'(plane_b);
-      residual_rows[0] = 18'(signed'(store[4].depth[row])) << 2;
-      unique case (1'b1)
-        weight_column[0]: residual_rows[1] = a_scaled << 1;
-        weight_column[1]: residual_rows[1] = a_scaled;
-        weight_column[3]: residual_rows[1] = ~a_scaled;
-        weight_column[4]: residual_rows[1] = ~(a_scaled << 1);
-        default:          residual_rows[1] = '0;
-      endcase
-      if (DY == -2) begin
-        residual_rows[2] = b_scaled << 1;
-      end else if (DY == -1) begin
-        residual_rows[2] = b_scaled;
-      end else if (DY == 1) begin
-        residual_rows[2] = ~b_scaled;
-      end else if (DY == 2) begin
-        residual_rows[2] = ~(b_scaled << 1);
-      end else begin
-        residual_rows[2] = '0;
-      end
-      residual_rows[3] = ~18'(plane_c);
-      residual_rows[4] = 18'd1 + 18'(weight_column[3] | weight_column[4]) + ((DY > 0) ? 18'd1 : 18'd0);
-    end
+    // 4 d + 1, or 4 d + 2 a - c + 1 for column 0 with one more where b dy is inverted below
+    assign source_depth = pass_two[3*row+2] ? store[0].depth[row] : bus_depth[row];
+    assign depth_rows[0] = {{3{source_depth[11]}}, source_depth, ((DY > 0) && column_zero[5]) ? 2'b10 : 2'b01};
+    assign depth_rows[1] = double_a;
+    assign depth_rows[2] = inverse_c;
 
-    krems_sum #(.ROWS(5), .WIDTH(18)) u_residual (
-      .rows  (residual_rows),
-      .total (residual)
+    krems_sum #(.ROWS(3), .WIDTH(17)) u_depth (
+      .rows  (depth_rows),
+      .total (depth_term)
     );
 
-    // |r| is taken as the inverted value plus a carry that is applied after the shift
-    assign negative = residual[17];
-    assign magnitude = residual[15:0] ^ {16{negative}};
+    // plane term of the next column for the other four
+    if (DY == 0) begin : g_level
+      assign term_sum = 17'(signed'(term));
+      assign unused_plane_carry = 1'b0;
+    end else begin : g_slope
+      logic [16:0] slope;
 
-    assign right_value = magnitude >> right_shift;
-    assign right_saturated = |(magnitude & high_mask);
-    assign right_carry = negative & (&(magnitude | ~low_mask));
-    assign right_norm = (right_saturated ? 5'd16 : {1'b0, right_value[3:0]}) + 5'(right_carry);
+      assign slope = 17'(signed'(plane_b)) << ((DY == 2 || DY == -2) ? 1 : 0);
 
-    assign left_base = {1'b0, magnitude[3:0]} + 5'(negative);
-    assign left_value = 20'(left_base) << left_shift;
-    assign left_norm = ((|magnitude[15:4]) || (|left_value[19:4])) ? 5'd16 : {1'b0, left_value[3:0]};
+      krems_add #(.WIDTH(17)) u_plane (
+        .a         (17'(signed'(term))),
+        .b         ((DY > 0) ? slope : ~slope),
+        .carry_in  (DY < 0),
+        .sum       (term_sum),
+        .carry_out (unused_plane_carry)
+      );
+    end
 
-    assign norm = left ? left_norm : right_norm;
-    assign index_sum = (norm[4] ? 5'd15 : norm) + {1'b0, store[4].qres[row]};
-    assign index = index_sum[4] ? 4'd15 : index_sum[3:0];
-    assign centre = (DY == 0) && weight_column[2];
-    assign unused_bits = ^{residual[16], right_value[15:4]};
-    assign weight_next[row] = (store[4].valid[row] && !centre) ? weight_table[4*index+:4] : 4'd0;
+    // b dy of column 0 is taken straight from the solver, so that the weight step adds two flops
+    if (DY == 0) begin : g_flat
+      assign b_term = '0;
+    end else if (DY < 0) begin : g_up
+      assign b_term = 17'(signed'(source_b)) << ((DY == -2) ? 1 : 0);
+    end else begin : g_down
+      assign b_term = ~(17'(signed'(source_b)) << ((DY == 2) ? 1 : 0));
+    end
+
+    assign first_term = {column_load[2*row+1] ? b_term[16:9] : ~term_sum[16:9],
+                         column_load[2*row] ? b_term[8:0] : ~term_sum[8:0]};
+
+    always_ff @(posedge clk_fit) begin
+      depth_value <= depth_term;
+      plane_value <= first_term;
+    end
+
+    krems_add #(.WIDTH(17)) u_residual (
+      .a         (depth_value),
+      .b         (plane_value),
+      .carry_in  (1'b0),
+      .sum       (residual),
+      .carry_out (unused_residual_carry)
+    );
+
+    // both signs are evaluated, |r| of a negative r as ~r plus a carry below the window
+    logic [23:0] extended;
+    logic [3:0]  window;
+    logic        positive_saturated;
+    logic        negative_saturated;
+    logic        negative_carry;
+    logic [4:0]  positive_sum;
+    logic [4:0]  negative_sum;
+    logic [3:0]  positive_index;
+    logic [3:0]  negative_index;
+
+    assign negative = residual[16];
+    assign extended = {{4{residual[16]}}, residual[15:0], 4'b0000};
+
+    always_comb begin
+      window = '0;
+      for (int bit_index = 0; bit_index < 21; bit_index++) begin
+        window = window | ({4{place[row/3][bit_index]}} & extended[bit_index+:4]);
+      end
+    end
+
+    assign positive_saturated = |(residual[15:0] & high_mask);
+    assign negative_saturated = |(~residual[15:0] & high_mask);
+    assign negative_carry = ~|(residual[15:0] & low_mask);
+    assign positive_sum = {1'b0, window} + {1'b0, store[4].qres[row]};
+    assign negative_sum = {1'b0, ~window} + {1'b0, store[4].qres[row]} + 5'(negative_carry);
+    assign positive_index = (positive_saturated || positive_sum[4]) ? 4'd15 : positive_sum[3:0];
+    assign negative_index = (negative_saturated || negative_sum[4]) ? 4'd15 : negative_sum[3:0];
+    assign index = negative ? negative_index : positive_index;
+    assign keep = store[4].valid[row] && !((DY == 0) && centre_weight);
+    assign unused_bits = ^{unused_plane_carry, unused_residual_carry};
+    // table look-up through a decoded index, so that no index bit drives the whole table
+    logic [15:0] entry;
+    logic [3:0]  looked_up;
+
+    always_comb begin
+      looked_up = '0;
+      for (int position = 0; position < 16; position++) begin
+        entry[position] = (index == 4'(position));
+        looked_up = looked_up | ({4{entry[position]}} & weight_table[4*position+:4]);
+      end
+    end
+
+    assign weight_next[row] = keep ? looked_up : 4'd0;
   end
 
   always_ff @(posedge clk_fit) begin
     weight <= weight_next;
     weight_depth <= store[4].depth;
-    sum_column <= weight_column;
   end
 
   // window sums, accumulated one column a cycle
@@ -297,8 +464,8 @@ module krems_fit_lane #(
     return total;
   endfunction
 
-  logic       accumulate;
-  logic       first;
+  logic [8:0] accumulate;
+  logic [9:0] first;
   logic [8:0] sum_0;
   logic signed [8:0]  sum_x;
   logic signed [8:0]  sum_y;
@@ -310,14 +477,32 @@ module krems_fit_lane #(
   logic [20:0]        sum_z_weighted;
   logic signed [20:0] sum_xz;
 
-  // decoded a cycle ahead, because they reach every accumulator bit
-  always_ff @(posedge clk_fit or negedge rst_n) begin
-    if (!rst_n) begin
-      accumulate <= 1'b0;
-      first <= 1'b0;
-    end else begin
-      accumulate <= ((count >= 5'd1) && (count <= 5'd5)) || ((count >= 5'd16) && (count <= 5'd20));
-      first <= (count == 5'd1) || (count == 5'd16);
+  // decoded a cycle ahead and copied per sum, because they reach every accumulator bit
+  logic accumulate_next;
+  logic first_next;
+
+  assign accumulate_next = ((count >= 5'd1) && (count <= 5'd5)) || ((count >= 5'd16) && (count <= 5'd20));
+  assign first_next = (count == 5'd1) || (count == 5'd16);
+
+  for (genvar copy = 0; copy < 9; copy++) begin : g_accumulate
+    (* keep *)
+    always_ff @(posedge clk_fit or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulate[copy] <= 1'b0;
+      end else begin
+        accumulate[copy] <= accumulate_next;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 10; copy++) begin : g_first
+    (* keep *)
+    always_ff @(posedge clk_fit or negedge rst_n) begin
+      if (!rst_n) begin
+        first[copy] <= 1'b0;
+      end else begin
+        first[copy] <= first_next;
+      end
     end
   end
 
@@ -332,12 +517,12 @@ module krems_fit_lane #(
     for (int moment = 0; moment < 6; moment++) begin
       moment_rows[moment] = '0;
     end
-    moment_rows[0][5] = first ? 22'd0 : 22'(sum_0);
-    moment_rows[1][5] = first ? 22'd0 : 22'(sum_x);
-    moment_rows[2][5] = first ? 22'd0 : 22'(sum_y);
-    moment_rows[3][5] = first ? 22'd0 : 22'(sum_xx);
-    moment_rows[4][5] = first ? 22'd0 : 22'(sum_yy);
-    moment_rows[5][5] = first ? 22'd0 : 22'(sum_xy);
+    moment_rows[0][5] = first[0] ? 22'd0 : 22'(sum_0);
+    moment_rows[1][5] = first[1] ? 22'd0 : 22'(sum_x);
+    moment_rows[2][5] = first[2] ? 22'd0 : 22'(sum_y);
+    moment_rows[3][5] = first[3] ? 22'd0 : 22'(sum_xx);
+    moment_rows[4][5] = first[4] ? 22'd0 : 22'(sum_yy);
+    moment_rows[5][5] = first[5] ? 22'd0 : 22'(sum_xy);
     for (int row = 0; row < 5; row++) begin
       moment_rows[0][row] = 22'(weight[row]);
       moment_rows[2][row] = scaled_term(22'(weight[row]), row - 2);
@@ -415,9 +600,9 @@ module krems_fit_lane #(
   logic [17:0][20:0] yz_packed;
 
   always_comb begin
-    z_packed[20] = first ? 21'd0 : sum_z;
+    z_packed[20] = first[6] ? 21'd0 : sum_z;
     z_packed[21] = depth_bias(1'b0);
-    yz_packed[16] = first ? 21'd0 : sum_yz;
+    yz_packed[16] = first[7] ? 21'd0 : sum_yz;
     yz_packed[17] = depth_bias(1'b1);
     for (int row = 0; row < 5; row++) begin
       for (int bit_index = 0; bit_index < 4; bit_index++) begin
@@ -451,23 +636,39 @@ module krems_fit_lane #(
 
   // sum_z_weighted collects the running sum_z, so that sum_xz = 2 sum_z - sum_z_weighted
   krems_add #(.WIDTH(21)) u_z_weighted (
-    .a         (first ? 21'd0 : sum_z_weighted),
-    .b         (first ? 21'd0 : sum_z),
+    .a         (first[8] ? 21'd0 : sum_z_weighted),
+    .b         (first[9] ? 21'd0 : sum_z),
     .carry_in  (1'b0),
     .sum       (z_weighted_total),
     .carry_out (unused_weighted_carry)
   );
 
   always_ff @(posedge clk_fit) begin
-    if (accumulate) begin
+    if (accumulate[0]) begin
       sum_0 <= g_moment[0].total;
+    end
+    if (accumulate[1]) begin
       sum_x <= g_moment[1].total;
+    end
+    if (accumulate[2]) begin
       sum_y <= g_moment[2].total;
+    end
+    if (accumulate[3]) begin
       sum_xx <= g_moment[3].total;
+    end
+    if (accumulate[4]) begin
       sum_yy <= g_moment[4].total;
+    end
+    if (accumulate[5]) begin
       sum_xy <= g_moment[5].total;
+    end
+    if (accumulate[6]) begin
       sum_z <= z_total;
+    end
+    if (accumulate[7]) begin
       sum_yz <= yz_total;
+    end
+    if (accumulate[8]) begin
       sum_z_weighted <= z_weighted_total;
     end
   end
@@ -488,23 +689,23 @@ module krems_fit_lane #(
   end
 
   // solver
-  logic solve_start;
+  logic solve_prepare;
   logic singular;
   logic unfit;
 
-  // registered a cycle ahead, because it selects operands across the cofactor units
+  // the solver takes its start a cycle early and copies it
   always_ff @(posedge clk_fit or negedge rst_n) begin
     if (!rst_n) begin
-      solve_start <= 1'b0;
+      solve_prepare <= 1'b0;
     end else begin
-      solve_start <= (count == 5'd6) || (count == 5'd21);
+      solve_prepare <= (count == 5'd5) || (count == 5'd20);
     end
   end
 
   krems_plane_solve u_solve (
     .clk              (clk_fit),
     .rst_n            (rst_n),
-    .start            (solve_start),
+    .prepare          (solve_prepare),
     .sum_0            (sum_0),
     .sum_x            (sum_x),
     .sum_y            (sum_y),
