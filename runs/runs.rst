@@ -96,6 +96,16 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - not run
      - 2.46
      - 186,024 synthesized
+   * - P8
+     - lanes, solver and screen rebalanced; egress and register-port fixes
+     - detailed placement, setup repair
+     - -2.70
+     - -1,607
+     - -0.46
+     - not run
+     - not run
+     - 2.44
+     - 179,805 synthesized
 
 S1: one lane alone
 ------------------
@@ -234,3 +244,40 @@ Three variants of the placement stage were run from the P6 floorplan database, e
      - window, ingress and line banks pass; 2,025 cells resized, 15,497 buffers
 
 The flow constraints now hold every net to 0.75 ns (sign-off keeps the kit's limit). Failing endpoints by unit after the last variant (worst slack in ns): lanes -5.76 (solvers -5.59), screen -3.43 (its solver -4.69), egress -1.44, register port -1.00. The egress path runs from ``out_ready`` through the bypass select into the store's clock-gate enable and the output register. The egress now writes every result into its store and loads the output register only from there, so ``out_ready`` reaches only the output register's load (one cycle more of latency, same capacity; the testbench passes).
+
+P8: rebalanced lanes, solver and screen
+---------------------------------------
+
+The lanes, the plane solver and the screen were rebalanced inside the fixed lane cycle table (lane synthesis record): the plane term of each column is registered a cycle ahead so that the weight step adds only two registered operands, wide selects and counters are decoded a cycle ahead and copied, the solver's products leave their stage in carry-save form, and each divide stage has its own copies of the divisor multiples. Synthesis gave 179,805 cells (186,024 in P6), with the transition limit of P7 and the egress and register-port changes in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P7 (global placement)
+     - P8 (global placement)
+     - P8 (detailed placement)
+   * - WNS (ns)
+     - -5.76
+     - -2.56
+     - -2.70
+   * - TNS (ns)
+     - -3,081
+     - -1,512
+     - -1,607
+
+Failing endpoints by unit after detailed placement (worst slack in ns): lane solvers -2.70, lane weight-step plane terms -2.45, screen -2.64 (its solver -1.28), window -0.41; the egress, register port, ingress and line banks pass. Two worst paths::
+
+    Startpoint: gen_lane[0].u_lane/u_solve/stage2_dividend[0]$_DFF_P_
+      ... last divide stage, 22 cells to 5.91 ns ...
+      0.30   6.22 ^ .../u_solve/wire20680/X (sg13g2_buf_4)
+      ... six more sg13g2_buf_4 in series on one wire ...
+      0.30  10.29 ^ gen_lane[0].u_lane/g_weight[3].plane_value[15]$_DFF_P_/D
+     -2.45   slack (VIOLATED)
+
+    Startpoint: gen_lane[1].u_lane/u_solve/operand_b[47]$_DFF_P_
+      ... Booth select fanout, 4.8 ns with buffers, then the compressor tree ...
+      0.62  10.41 ^ .../u_solve/_16177_/Y (sg13g2_xnor2_1)
+     -2.70   slack (VIOLATED)
+
+The first path is the last divide stage feeding b of column 0 into the plane term of the next pass in the same cycle, across a 2 mm wire between the lane's solver and its weight logic. Placement is not timing driven and keeps no unit together, so a lane's parts spread along the channel. The second is a 21 x 21 product in one cycle whose Booth selects fan out to 21 rows.
