@@ -1,3 +1,4 @@
+import copy
 import os
 import random
 import sys
@@ -117,8 +118,11 @@ class Case:
         self.pixels = []
         self.writes = []
         self.first_geometry = None
+        self.frame_starts = []
+        self.frame_settings = []
+        self.checks = []
 
-    def frame(self, scene, changes=None, commit=None, phase_settings=None):
+    def frame(self, scene, changes=None, commit=None, phase_settings=None, register_reset=None):
         changes = dict(changes or {})
         if commit is None:
             commit = bool(changes) or not self.pixels
@@ -136,7 +140,21 @@ class Case:
             setattr(self.registers, name, list(value) if name == "weight" else value)
         if commit:
             self.writes.append((index, model.ADDR_CTRL, 1))
+        self.frame_starts.append(index)
+        if commit or not self.frame_settings:
+            self.frame_settings.append(copy.deepcopy(self.registers))
+        else:
+            self.frame_settings.append(self.frame_settings[-1])
         self.pixels.extend(scene.pixels(phase_settings or self.registers))
+
+        # the register port is reset inside the frame, and the geometry written again for later commits
+        if register_reset is not None:
+            self.writes.append((index + register_reset, model.REG_RESET, 0))
+            self.registers = model.Settings()
+            for name in ("frame_width", "frame_height"):
+                value = getattr(scene, name[6:])
+                self.writes.append((index + register_reset, REGISTER[name], value))
+                setattr(self.registers, name, value)
 
     def run(self):
         outputs, responses, status = model.run_stream_detail(self.pixels, self.writes)
@@ -144,7 +162,29 @@ class Case:
         assert len(outputs) == len(self.pixels)
         self.outputs = outputs
         self.status = status
+        for check in self.checks:
+            check(self)
         return outputs
+
+    def frame_outputs(self, number):
+        return [o for o in self.outputs if o["frame"] == number]
+
+    def judge(self, number, settings):
+        """Every window of a frame classified with other settings, the residuals taken with their
+        phase scales."""
+        first = self.frame_starts[number]
+        width = settings.frame_width
+        height = settings.frame_height
+        frame = model.Frame(settings, first)
+        for sof, eol, eof, depth, amplitude, phase1, phase2 in self.pixels[first:first + width * height]:
+            qres = model.residual(depth, phase1, phase2, settings.phase_scale1, settings.phase_scale2)
+            frame.samples.append((depth, amplitude, qres))
+        results = []
+        for y in range(height):
+            for x in range(width):
+                result = model.classify_window(frame.window(y, x), settings)
+                results.append((result["cls"], result["depth"]))
+        return results
 
     def write(self, root):
         folder = os.path.join(root, self.name)
@@ -270,7 +310,35 @@ def case_flying():
     scene.noise(rng, 1)
     scene.spikes(rng, 6, 300, 700, spacing=5)
     case.frame(scene, {"edge_thresh": 32, "fly_thresh": 128})
+
+    # isolated flying pixels with 24 neighbours on a plane and equal amplitudes; the start plane keeps the
+    # gentle slope of the surface, so its constant term alone makes them candidates
+    surfaces = [
+        (lambda x, y: 1000, [(4, 3, 1800), (10, 5, 2600), (16, 2, 400), (22, 6, 1450)]),
+        (lambda x, y: 3000 + 7 * x - 4 * y, [(3, 4, 3921), (9, 2, 2355), (15, 6, 4600), (21, 3, 1900),
+                                              (25, 5, 3700)]),
+    ]
+    for surface, isolated in surfaces:
+        scene = Scene(width, height, amplitude=40)
+        scene.fill(surface)
+        for x, y, depth in isolated:
+            scene.depth[y][x] = depth
+        number = len(case.frame_starts)
+        case.frame(scene, commit=False)
+        case.checks.append(isolated_check(number, width, isolated, surface))
     return case
+
+
+def isolated_check(number, width, isolated, surface):
+    def check(case):
+        outputs = case.frame_outputs(number)
+        for x, y, _ in isolated:
+            result = outputs[y * width + x]
+            slope = (4 * (surface(x + 1, y) - surface(x, y)), 4 * (surface(x, y + 1) - surface(x, y)))
+            assert result["plane0"][1:3] == slope, (case.name, x, y, result["plane0"])
+            assert (result["cls"], result["depth"]) == (2, surface(x, y)), (case.name, x, y, result["cls"],
+                                                                           result["depth"])
+    return check
 
 
 def case_lowamp():
@@ -501,8 +569,149 @@ def case_random():
     return case
 
 
+def case_phase():
+    rng = random.Random(707)
+    case = Case("phase")
+    width, height = 20, 6
+
+    # steps every four columns, a ramp between two of them and a few spikes
+    edge_scene = step_scene(rng, width, height, 2000, 2240, [4, 8, 12, 16])
+    for y in range(height):
+        for x in range(8, 12):
+            edge_scene.depth[y][x] += 35 * (x - 8)
+    edge_scene.amplitudes(rng, 16, 31)
+    edge_scene.spikes(rng, 4, 150, 500)
+    flat_scene = Scene(width, height)
+    flat_scene.fill(lambda x, y: 2600 + 2 * x - y)
+    flat_scene.amplitudes(rng, 16, 31)
+
+    # the same depths and amplitudes twice, first with both phases on the prediction and then both
+    # half a turn off, at the reset RES_SHIFT (every weight index saturates) and at a larger one
+    pairs = [(edge_scene, {"min_valid": 8}, True), (edge_scene, {"res_shift": 9}, True), (flat_scene, None, False)]
+    for scene, changes, edges in pairs:
+        numbers = []
+        for error in (0, 2048):
+            scene.phase_error = [[(error, error)] * width for _ in range(height)]
+            numbers.append(len(case.frame_starts))
+            case.frame(scene, changes if error == 0 else None, commit=bool(changes) and error == 0)
+        case.checks.append(phase_check(numbers, edges))
+    return case
+
+
+def phase_check(numbers, edges):
+    def check(case):
+        matched, opposed = (case.frame_outputs(number) for number in numbers)
+        assert all(o["qres"][model.CENTRE] == 4096 for o in opposed)
+        assert [o["candidate"] for o in matched] == [o["candidate"] for o in opposed]
+        changed = 0
+        candidates = 0
+        for before, after in zip(matched, opposed):
+            same = (before["cls"], before["depth"]) == (after["cls"], after["depth"])
+            if before["candidate"]:
+                candidates += 1
+                changed += not same
+            else:
+                assert same, (case.name, before["line"], before["column"])
+        if edges:
+            assert candidates >= 40 and changed >= candidates // 2, (case.name, numbers, candidates, changed)
+        else:
+            assert candidates == 0, (case.name, numbers, candidates)
+    return check
+
+
+def case_boundary():
+    case = Case("boundary")
+    width, height = 16, 6
+
+    # the screen and the lanes judge the corners and borders differently under the two sets
+    strict = {"min_valid": 20, "grad_thresh": 400, "edge_thresh": 200, "fly_thresh": 800}
+    loose = {"min_valid": 0, "grad_thresh": 1, "edge_thresh": 0, "fly_thresh": 3}
+    for number in range(6):
+        local = random.Random(1000 + number)
+        scene = Scene(width, height)
+        scene.fill(lambda x, y: 4000 + 3 * x - 2 * y + 500 * number)
+        scene.amplitudes(local, 30, 70)
+        scene.noise(local, 2, 2)
+        case.frame(scene, loose if number % 2 == 0 else strict, commit=True)
+    case.checks.append(boundary_check(width, height))
+    return case
+
+
+def boundary_check(width, height):
+    corners = {(0, 0), (width - 1, 0), (0, height - 1), (width - 1, height - 1)}
+    borders = {(x, y) for y in range(height) for x in range(width)
+               if min(x, y, width - 1 - x, height - 1 - y) < 2}
+
+    def check(case):
+        count = len(case.frame_starts)
+        for number in range(count):
+            outputs = [(o["cls"], o["depth"]) for o in case.frame_outputs(number)]
+            for other in (number - 1, number + 1):
+                if not 0 <= other < count:
+                    continue
+                judged = case.judge(number, case.frame_settings[other])
+                changed = {(i % width, i // width) for i in range(width * height) if judged[i] != outputs[i]}
+                assert corners <= changed, (case.name, number, other, corners - changed)
+                share = len(changed & borders) / len(borders)
+                assert share >= 0.6, (case.name, number, other, share)
+    return check
+
+
+def case_commit_reset():
+    rng = random.Random(808)
+    case = Case("commit_reset")
+    width, height = 24, 8
+
+    def scene_for():
+        scene = step_scene(rng, width, height, 5000, 5400, [7, 16])
+        scene.amplitudes(rng, 20, 120)
+        scene.noise(rng, 2, 3)
+        scene.spikes(rng, 5, 100, 700)
+        scene.bad_phases(rng, 4)
+        return scene
+
+    case.frame(scene_for())
+
+    # a whole new set committed for frame 1, then the register port reset a few pixels into that frame,
+    # long before its first window
+    fresh = {"phase_scale1": 9000, "phase_scale2": 1234, "res_shift": 3, "grad_thresh": 20, "edge_thresh": 10,
+             "fly_thresh": 40, "norm_shift": 7, "min_valid": 9,
+             "weight": [15, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0]}
+    case.frame(scene_for(), fresh, register_reset=5)
+    kept = model.Settings(**{**fresh, "frame_width": width, "frame_height": height})
+
+    # frame 2 takes no commit and keeps the set, frame 3 commits again over the reset registers
+    case.frame(scene_for(), commit=False, phase_settings=kept)
+    case.frame(scene_for(), {"phase_scale1": 7000, "edge_thresh": 12, "fly_thresh": 30})
+    case.frame(scene_for(), commit=False)
+    case.checks.append(commit_reset_check(width, height))
+    return case
+
+
+def commit_reset_check(width, height):
+    groups = [("phase_scale1", "phase_scale2"), ("grad_thresh", "edge_thresh", "fly_thresh"), ("weight",),
+              ("norm_shift", "res_shift"), ("min_valid",)]
+    reset = model.Settings()
+
+    # frames 1 and 2 depend on every part of the set, and frames 3 and 4 no longer run on it
+    def check(case):
+        for number in (1, 2, 3, 4):
+            outputs = [(o["cls"], o["depth"]) for o in case.frame_outputs(number)]
+            if number < 3:
+                for names in groups:
+                    other = copy.deepcopy(case.frame_settings[number])
+                    for name in names:
+                        setattr(other, name, copy.deepcopy(getattr(reset, name)))
+                    changed = sum(a != b for a, b in zip(outputs, case.judge(number, other)))
+                    assert changed >= 3, (case.name, number, names, changed)
+            else:
+                changed = sum(a != b for a, b in zip(outputs, case.judge(number, case.frame_settings[1])))
+                assert changed >= len(outputs) // 20, (case.name, number, changed)
+    return check
+
+
 CASES = [case_workload, case_planes, case_flying, case_lowamp, case_borders, case_settings, case_malformed,
-         case_random]
+         case_random, case_phase, case_boundary, case_commit_reset]
 
 
 # windows for the screen and lane unit test
@@ -612,7 +821,21 @@ def random_window(rng, kind):
         residuals = [0] * 25
         settings = model.Settings(min_valid=0, weight=[15] * 16)
 
+    elif kind == "isolated":
+        # 24 neighbours on a plane with equal amplitudes, so the lane must replace the centre by the plane
+        settings = model.Settings()
+        base = rng.randint(2500, 14000)
+        slope_x, slope_y = rng.choice([(0, 0), (rng.randint(-60, 60), rng.randint(-60, 60))])
+        valid = [True] * 25
+        depths = [base + slope_x * dx + slope_y * dy for dx, dy in model.OFFSETS]
+        depths[model.CENTRE] = base + rng.choice((-1, 1)) * rng.randint(500, 1500)
+        amplitudes = [rng.randint(16, 4095)] * 25
+        residuals = [rng.randint(0, 63) for _ in range(25)]
+
     pixels = [(int(valid[i]), depths[i], amplitudes[i], residuals[i]) for i in range(25)]
+    if kind == "isolated":
+        result = model.classify_window(pixels, settings)
+        assert (result["cls"], result["depth"]) == (2, base), ("isolated window", result["cls"], result["depth"])
     return pixels, settings
 
 
@@ -624,8 +847,9 @@ def plane_word(plane):
 def write_windows(root):
     rng = random.Random(909)
     kinds = (["random"] * 140 + ["saturate"] * 20 + ["spike"] * 80 + ["all_invalid"] * 8 + ["three_valid"] * 30
-             + ["near_singular"] * 50 + ["clamped"] * 30 + ["maximal"] * 30 + ["replace_clamp"] * 12)
-    assert len(kinds) == 400
+             + ["near_singular"] * 50 + ["clamped"] * 30 + ["maximal"] * 30 + ["replace_clamp"] * 12
+             + ["isolated"] * 24)
+    assert len(kinds) == 424
     window_words = []
     expect_words = []
     counts = [0, 0, 0, 0]
@@ -669,16 +893,16 @@ def main():
     start = time.time()
     root = os.path.normpath(ROOT)
     os.makedirs(root, exist_ok=True)
-    print(f"{'case':<10} {'pixels':>6} {'writes':>6} {'kept':>5} {'edge':>5} {'flying':>6} {'unfit':>5} {'cand':>5}")
+    print(f"{'case':<12} {'pixels':>6} {'writes':>6} {'kept':>5} {'edge':>5} {'flying':>6} {'unfit':>5} {'cand':>5}")
     for build in CASES:
         case = build()
         case.run()
         case.write(root)
         counts, candidates = case.statistics()
-        print(f"{case.name:<10} {len(case.pixels):>6} {len(case.writes):>6} "
+        print(f"{case.name:<12} {len(case.pixels):>6} {len(case.writes):>6} "
               f"{counts[0]:>5} {counts[1]:>5} {counts[2]:>6} {counts[3]:>5} {candidates:>5}")
     total, counts, extremes = write_windows(root)
-    print(f"windows    {total} windows, classes {counts}, " + ", ".join(f"{k} {v}" for k, v in extremes.items()))
+    print(f"windows      {total} windows, classes {counts}, " + ", ".join(f"{k} {v}" for k, v in extremes.items()))
     print(f"generated in {time.time() - start:.2f} s")
     return 0
 

@@ -28,6 +28,7 @@ module krems_fpf_tb;
   localparam logic [11:0] EDGE_THRESH = 12'h034;
   localparam logic [11:0] FLY_THRESH = 12'h038;
   localparam logic [11:0] WEIGHT0 = 12'h040;
+  localparam logic [15:0] REG_RESET = 16'hFFFF;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_SCAN_MODE = 4'b0010;
@@ -922,6 +923,7 @@ module krems_fpf_tb;
   int model_height = 480;
   bit model_commit = 0;
   bit model_reload = 1;
+  bit model_waiting = 1;
   logic [2:0] model_status = '0;
 
   function automatic void model_core_reset();
@@ -931,10 +933,13 @@ module krems_fpf_tb;
     model_height = 480;
     model_commit = 0;
     model_reload = 1;
+    model_waiting = 1;
     model_status = '0;
   endfunction
 
   function automatic void account_pixel(input logic sof, input logic eol, input logic eof);
+    if (model_waiting && sof !== 1'b1) return;
+    model_waiting = 0;
     if (model_column == 0 && model_line == 0 && (model_commit || model_reload)) begin
       model_width = int'(reg_value[word_of(FRAME_WIDTH)]);
       model_height = int'(reg_value[word_of(FRAME_HEIGHT)]);
@@ -1026,6 +1031,19 @@ module krems_fpf_tb;
     read_expect(CTRL, 32'h1, OKAY);
   endtask
 
+  // reg_rst_n falls inside a reg_clk period, 1.3 ns after its falling edge and away from every clk edge
+  task automatic register_reset_between_edges();
+    @(posedge reg_clk);
+    #(period_ns + 1.3);
+    reg_rst_n = 1'b0;
+    reset_register_model();
+    model_commit = 0;
+    repeat (3) @(posedge reg_clk);
+    @(negedge clk);
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge reg_clk);
+  endtask
+
   task automatic apply_writes(input int index);
     logic [11:0] address;
     logic [31:0] data;
@@ -1033,9 +1051,13 @@ module krems_fpf_tb;
     while (next_write < write_count && int'(write_word[next_write][63:48]) == index) begin
       address = write_word[next_write][43:32];
       data = write_word[next_write][31:0];
-      write_expect(address, data, 4'hF, OKAY);
-      if (is_setting(address)) reg_value[word_of(address)] = data & field_mask(address);
-      if (address == CTRL && data[0]) model_commit = 1;
+      if (write_word[next_write][47:32] == REG_RESET) begin
+        register_reset_between_edges();
+      end else begin
+        write_expect(address, data, 4'hF, OKAY);
+        if (is_setting(address)) reg_value[word_of(address)] = data & field_mask(address);
+        if (address == CTRL && data[0]) model_commit = 1;
+      end
       next_write = next_write + 1;
     end
     if (probe_commit && model_commit) probe_commit_lock();
@@ -1161,6 +1183,8 @@ module krems_fpf_tb;
     return width;
   endfunction
 
+  bit rates_checked = 1;
+
   task automatic check_frame_rates(input int frames);
     longint span;
     longint allowed;
@@ -1197,7 +1221,7 @@ module krems_fpf_tb;
     send_pixels(0, last);
     finish_outputs();
     check_status(1'b0);
-    if (gap_percent == 0 && ready_mode == 0 && !status_at_frames) check_frame_rates(frames);
+    if (gap_percent == 0 && ready_mode == 0 && !status_at_frames && rates_checked) check_frame_rates(frames);
   endtask
 
   // frames of the loaded case in another order, back to back, each with the settings it had in the case
@@ -1482,13 +1506,14 @@ module krems_fpf_tb;
     run_short_case();
   endtask
 
-  // rst_n asserted in the middle of a cycle with the next pixel offered, then the frame sent again from its start
-  task automatic core_reset_at(input int cut, input int restart);
+  // rst_n asserted in the middle of a cycle with the next pixel offered, then the source restarts at pixel restart;
+  // the output carries on with pixel resume
+  task automatic core_reset_at(input int cut, input int restart, input int resume);
     @(negedge clk);
     present_pixel(cut);
     #(period_ns * 0.3);
     rst_n = 1'b0;
-    expect_next = restart;
+    expect_next = resume;
     model_core_reset();
     flip_index = -1;
     @(negedge clk);
@@ -1523,7 +1548,7 @@ module krems_fpf_tb;
 
     // during the drain of frame 0, whose last outputs are lost
     send_pixels(0, frame1 + 20);
-    core_reset_at(frame1 + 20, frame1);
+    core_reset_at(frame1 + 20, frame1, frame1);
 
     // in the middle of frame 2, with a wrong marker and a commit pending
     cut = frame2 + (pixel_count - frame2) / 2 + 3;
@@ -1535,7 +1560,7 @@ module krems_fpf_tb;
     send_pixels(cut - 8, cut);
     if (expect_next < frame2)
       report_error($sformatf("only %0d outputs before frame 2 was cut", expect_next));
-    core_reset_at(cut, frame2);
+    core_reset_at(cut, frame2, frame2);
     fork
       send_pixels(frame2 + 1, pixel_count);
       begin
@@ -1547,6 +1572,29 @@ module krems_fpf_tb;
     finish_outputs();
     check_status(1'b0);
     check_register_map();
+
+    // in the middle of frame 0, with the source carrying on where it was, so the rest of that frame is dropped
+    // and frame 1 is the first to come out
+    load_case("workload");
+    frame1 = frame_first[1];
+    frame2 = frame_first[2];
+    cut = frame1 / 2 + 7;
+    expect_next = 0;
+    expect_end = output_count;
+    send_pixels(0, cut);
+    core_reset_at(cut, cut, frame1);
+    fork
+      send_pixels(cut + 1, pixel_count);
+      begin
+        read_expect(STATUS, 32'h0, OKAY);
+        while (expect_next < frame1 + 1) @(posedge clk);
+        read_expect(STATUS, 32'h0, OKAY);
+        while (expect_next < frame2) @(posedge clk);
+        read_expect(STATUS, 32'h0, OKAY);
+      end
+    join
+    finish_outputs();
+    check_status(1'b0);
   endtask
 
   task automatic test_reg_reset();
@@ -1697,6 +1745,14 @@ module krems_fpf_tb;
     join
     finish_outputs();
     check_status(1'b0);
+    check_register_map();
+
+    // commit_reset holds the stream inside frame 1 for its register reset, so its frame rates are not measured
+    register_reset();
+    rates_checked = 0;
+    run_case("commit_reset", 0);
+    rates_checked = 1;
+    read_expect(CTRL, 32'h0, OKAY);
     check_register_map();
   endtask
 
@@ -2056,6 +2112,169 @@ module krems_fpf_tb;
     read_register(FLY_THRESH);
   endtask
 
+  task automatic pulse_output_low(input int cycles);
+    ready_mode = 2;
+    repeat (cycles) @(posedge clk);
+    ready_mode = 0;
+  endtask
+
+  // out_ready low for a few slots as a frame starts and again just before its first window is due
+  task automatic hold_at_boundaries();
+    int width;
+    @(posedge clk);
+    width = int'(meta_word[3]);
+    for (int k = 1; k < frame_count; k++) begin
+      while (pixels_accepted < frame_first[k]) @(posedge clk);
+      pulse_output_low($urandom_range(40, 8));
+      while (pixels_accepted < frame_first[k] + 2 * width - 1) @(posedge clk);
+      pulse_output_low($urandom_range(90, 20));
+    end
+  endtask
+
+  // one frame is sent again and again with the same settings committed before every copy, so the outputs do not
+  // depend on which copy takes a commit. Back-to-back reads from the first pixel on find the reg_clk edge that
+  // clears COMMIT after the capture, counted from that pixel's accept, separately for the two phases of clk
+  // against reg_clk. A write of COMMIT taken on that edge must leave COMMIT at 1, one taken an edge earlier at 0.
+  int race_copies = 16;
+  int race_size = 0;
+  int race_seen [2][64];
+  int race_runs [2] = '{0, 0};
+  int race_done [2] = '{0, 0};
+  int race_latency = -1;
+
+  function automatic longint race_origin(input longint accepted);
+    return (accepted + 1) / 2;
+  endfunction
+
+  task automatic race_reads(input int phase, input longint origin, input int delay);
+    longint taken;
+    taken = -1;
+    while (reg_cycle < origin + delay) @(posedge reg_clk);
+    @(negedge clk);
+    s_axi_rready = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = CTRL;
+    while (reg_cycle < origin + 40 || taken < 0) begin
+      @(posedge reg_clk);
+      if (s_axi_rvalid === 1'b1 && taken >= 0 && taken - origin < 64)
+        race_seen[phase][taken - origin] = int'(s_axi_rdata[0]);
+      taken = s_axi_arready === 1'b1 ? reg_cycle : -1;
+    end
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    while (s_axi_rvalid === 1'b1) @(posedge reg_clk);
+  endtask
+
+  // a write of CTRL raised after edge origin + delay, with the edge that took it returned
+  task automatic race_write(input logic [31:0] data, input longint origin, input int delay, output longint taken);
+    while (reg_cycle < origin + delay) @(posedge reg_clk);
+    @(negedge clk);
+    s_axi_bready = 1'b1;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = CTRL;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    do @(posedge reg_clk); while (s_axi_awready !== 1'b1);
+    taken = reg_cycle;
+    @(negedge clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    while (s_axi_bvalid !== 1'b1) @(posedge reg_clk);
+    if (s_axi_bresp !== OKAY) report_error("COMMIT race: write of CTRL refused");
+    @(posedge reg_clk);
+    @(negedge clk);
+    s_axi_bready = 1'b0;
+  endtask
+
+  function automatic int race_clear_edge(input int phase);
+    int edge_found;
+    edge_found = -1;
+    for (int k = 0; k < 63; k++) begin
+      if (race_seen[phase][k] == 1 && race_seen[phase][k + 1] == 0) edge_found = k;
+      if (race_seen[phase][k] == 0 && race_seen[phase][k + 1] == 1) return -2;
+    end
+    return edge_found;
+  endfunction
+
+  task automatic race_driver();
+    longint origin;
+    longint taken;
+    int phase;
+    int clear;
+    int target;
+    bit taken_next;
+
+    // the delay from raising a write to the edge that takes it
+    origin = reg_cycle;
+    race_write(32'h1, origin, 1, taken);
+    race_latency = int'(taken - origin) - 1;
+    taken_next = 0;
+
+    for (int copy = 1; copy < race_copies; copy++) begin
+      while (pixels_accepted < copy * race_size + 1) @(posedge clk);
+      origin = race_origin(accept_cycle[copy * race_size]);
+      phase = int'(accept_cycle[copy * race_size] % 2);
+      clear = race_clear_edge(phase);
+
+      // the first copy only sets COMMIT for the second
+      if (copy > 1 && (race_runs[phase] < 3 || clear < 0)) begin
+        race_reads(phase, origin, race_runs[phase] % 3 + 2);
+        race_runs[phase] = race_runs[phase] + 1;
+      end else if (copy > 1 && race_done[phase] < 2) begin
+        target = clear - race_done[phase];
+        race_write(32'h1, origin, target - race_latency, taken);
+        if (taken != origin + target)
+          report_error($sformatf("COMMIT race: write taken %0d edges after the first pixel, not %0d",
+                                 taken - origin, target));
+        repeat (8) @(posedge reg_clk);
+        read_word(CTRL);
+        if (read_data[0] !== (race_done[phase] == 0))
+          report_error($sformatf("COMMIT race: COMMIT reads %0d after a write taken %0d edges before the clear",
+                                 read_data[0], race_done[phase]));
+        taken_next = race_done[phase] == 0;
+        race_done[phase] = race_done[phase] + 1;
+        if (taken_next) continue;
+      end
+
+      // the commit left by a write on the clear edge goes to this copy
+      read_word(CTRL);
+      if (taken_next && read_data[0] !== 1'b0) report_error("COMMIT race: the next frame did not take the commit");
+      taken_next = 0;
+      if (read_data[0] !== 1'b1 && copy + 1 < race_copies) race_write(32'h1, reg_cycle, 0, taken);
+    end
+    for (int phase_index = 0; phase_index < 2; phase_index++)
+      $display("COMMIT race, phase %0d: clear %0d edges after the first pixel, %0d writes placed", phase_index,
+               race_clear_edge(phase_index), race_done[phase_index]);
+    if (race_done[0] + race_done[1] < 2) report_error("COMMIT race: no phase was measured and tried");
+  endtask
+
+  task automatic check_commit_race();
+    load_case("boundary");
+    race_size = frame_first[1];
+    for (int copy = 1; copy < race_copies; copy++) begin
+      for (int i = 0; i < race_size; i++) begin
+        pixel_word[copy * race_size + i] = pixel_word[i];
+        output_word[copy * race_size + i] = output_word[i];
+      end
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int k = 0; k < 64; k++) race_seen[phase][k] = -1;
+    end
+    next_write = write_count;
+    write_frame_settings(0);
+    expect_next = 0;
+    expect_end = race_copies * race_size;
+    pixels_accepted = 0;
+    fork
+      send_pixels(0, race_copies * race_size);
+      race_driver();
+    join
+    finish_outputs();
+    wait_commit_clear();
+    check_status(1'b0);
+  endtask
+
   task automatic test_settings();
     start_up(1);
     check_register_map();
@@ -2069,7 +2288,18 @@ module krems_fpf_tb;
     register_reset();
     writes_early = 1;
     run_case("settings", 0);
+
+    register_reset();
+    run_case("boundary", 0);
+    register_reset();
+    rates_checked = 0;
+    fork
+      hold_at_boundaries();
+    join_none
+    run_case("boundary", 0);
+    rates_checked = 1;
     writes_early = 0;
+    check_commit_race();
 
     check_register_access();
     check_commit_pending();
@@ -2085,6 +2315,8 @@ module krems_fpf_tb;
     run_case("flying", 0);
     register_reset();
     run_case("lowamp", 0);
+    register_reset();
+    run_case("phase", 0);
     full_reset();
     run_case("flying", 0);
 
@@ -2128,12 +2360,12 @@ module krems_fpf_tb;
       "workload": watchdog_ns = 250.0e3;
       "shift": watchdog_ns = 100.0e3;
       "mbist": watchdog_ns = 250.0e3;
-      "core_reset": watchdog_ns = 250.0e3;
-      "reg_reset": watchdog_ns = 250.0e3;
+      "core_reset": watchdog_ns = 350.0e3;
+      "reg_reset": watchdog_ns = 450.0e3;
       "tap_reset": watchdog_ns = 200.0e3;
       "backpressure": watchdog_ns = 350.0e3;
       "malformed": watchdog_ns = 100.0e3;
-      "settings": watchdog_ns = 600.0e3;
+      "settings": watchdog_ns = 800.0e3;
       "borders": watchdog_ns = 1800.0e3;
       "random": watchdog_ns = 800.0e3;
       default: watchdog_ns = 1.0e3;

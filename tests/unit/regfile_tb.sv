@@ -343,6 +343,57 @@ module regfile_tb #(
     tick();
     check("second toggle clears", !commit_request);
 
+    // a commit write taken on the edge that clears a captured commit wins, so the next capture takes it
+    expect_write(12'h000, 32'h1, 4'b1111, OKAY);
+    awvalid = 1'b1;
+    awaddr = 12'h000;
+    wvalid = 1'b1;
+    wdata = 32'h1;
+    wstrb = 4'b0001;
+    do tick(); while (!awready);
+    commit_ack = !commit_ack;
+    tick();
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    check("commit written with the clear stays pending", commit_request);
+    while (!(bvalid && bready)) tick();
+    check("commit written with the clear is OKAY", bresp == OKAY);
+    repeat (4) tick();
+    check("commit still pending after the clear", commit_request);
+    expect_write(12'h038, 32'd6, 4'b1111, SLVERR);
+    expect_read(12'h000, 32'h1, OKAY);
+    commit_ack = !commit_ack;
+    tick();
+    tick();
+    check("the next capture clears it", !commit_request);
+
+    // a write one edge before the clear is absorbed by it, one edge after it sets COMMIT again
+    for (int after = 0; after < 2; after++) begin
+      expect_write(12'h000, 32'h1, 4'b1111, OKAY);
+      awvalid = 1'b1;
+      awaddr = 12'h000;
+      wvalid = 1'b1;
+      wdata = 32'h1;
+      wstrb = 4'b0001;
+      if (after == 1) commit_ack = !commit_ack;
+      do tick(); while (!awready);
+      tick();
+      awvalid = 1'b0;
+      wvalid = 1'b0;
+      if (after == 0) commit_ack = !commit_ack;
+      check("write response OKAY", bvalid && bresp == OKAY);
+      tick();
+      tick();
+      check($sformatf("commit write one edge %s the clear", after == 1 ? "after" : "before"),
+            commit_request == (after == 1));
+      if (commit_request) begin
+        commit_ack = !commit_ack;
+        tick();
+        tick();
+      end
+      check("no commit left over", !commit_request);
+    end
+
     // core reset clears a pending commit and nothing else
     expect_write(12'h000, 32'h1, 4'b1111, OKAY);
     core_rst_n = 1'b0;
