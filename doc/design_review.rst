@@ -111,7 +111,7 @@ The detailed plan (pixel arithmetic, programmable frame geometry, settings captu
      - A write of COMMIT = 1 in the same cycle as the clear that follows a capture had two valid outcomes.
      - low
      - The write wins; COMMIT stays 1 and the next frame takes it.
-     - not tested yet
+     - register-port unit bench (a write on the clearing edge and one edge either side); bench run ``test=settings`` (a write placed on the clearing edge)
 
 Second review of the detailed plan
 ----------------------------------
@@ -131,15 +131,15 @@ A second reading of the plan against the requirements raised five cases. Two hel
      - The core alone is reset while upstream is in line 100 of a frame. The counters restart at (0, 0) on a pixel without ``in_sof``, so the rest of that frame and every later frame are cut in the wrong place, with only a STATUS bit to show it.
      - high
      - After a core reset the ingress accepts and drops pixels until one carries ``in_sof``, which starts the counters. The output resumes with ``out_sof`` on that frame.
-     - bench run ``test=core_reset`` (restart in mid-frame); model test ``check_drop_until_sof``
+     - bench run ``test=core_reset`` (reset halfway through a frame, the source carries on with it); model test ``check_drop_until_sof``
    * - Q2
      - ``reg_rst_n`` asserts asynchronously, so a capture of the settings on the same ``clk`` edge can take some registers already reset and others not. (A reset between the two copies of one frame was already answered by P2.)
      - medium
      - The settings and COMMIT take the register-port reset through a synchronizer on a ``reg_clk`` edge, and the slave takes no request until they are out of reset.
-     - bench run ``test=reg_reset`` (reset between the copies, and in mid-period); control unit bench
+     - bench run ``test=reg_reset`` (reset between the copies of a committed frame, asserted in mid-period, case ``commit_reset``); register-port unit bench
 
 Three cases did not hold for this plan, and each now has a directed test:
 
-- An isolated flying pixel on a flat surface would pass the screen unflagged. Depths are relative to the centre, so ``c0`` is the centre's distance from the unweighted plane and the EDGE_THRESH test flags it (model test ``check_isolated_flying``, isolated windows in the lane unit bench, isolated pixels in the flying scene of ``test=random``).
-- The phase residual would affect no output. It raises the weight index of every neighbour in both passes, so candidate windows change with it (model test ``check_residual_weights``, phase patterns in ``test=settings``).
-- A settings change would let the screen judge a window with the other frame's thresholds. The window unit applies the pending copy only when no window of the previous frame is left in the screen, the lanes or the egress (``test=settings``, with thresholds that change the class of the border windows).
+- An isolated flying pixel on a flat surface would pass the screen unflagged. Depths are relative to the centre, so ``c0`` is the centre's distance from the unweighted plane and the EDGE_THRESH test flags it (model test ``check_isolated_flying``, isolated windows in the lane unit bench, isolated pixels in the flying case of ``test=borders``).
+- The phase residual would affect no output. It raises the weight index of every neighbour in both passes, so candidate windows change with it (model test ``check_residual_weights``, phase case in ``test=borders``).
+- A settings change would let the screen judge a window with the other frame's thresholds. The window unit applies the pending copy only when no window of the previous frame is left in the screen, the lanes or the egress (boundary case in ``test=settings``, whose threshold sets change all four corner windows and most border windows when swapped, played with ``out_ready`` high and with output holds).
