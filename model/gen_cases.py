@@ -410,7 +410,57 @@ def case_borders():
     scene.amplitudes(rng, 20, 40)
     scene.noise(rng, 1)
     case.frame(scene, {"frame_width": 640, "frame_height": 3})
+
+    # pass residuals beyond the 16-bit magnitude
+    extreme_frames(case)
     return case
+
+
+# Windows whose pass residual falls below -32768, found by a random search of
+# the reference model over sparse windows with saturated planes: the depths and
+# amplitudes of the 25 pixels in window order, the weight table and NORM_SHIFT.
+EXTREME_WINDOWS = [
+    ([8000, 8000, 8000, 5952, 8000, 8000, 8000, 6976, 8000, 8000, 5952, 8000, 8000, 8000, 8000, 8000, 8000,
+      8000, 8000, 8000, 8000, 8000, 8000, 8000, 5952],
+     [5, 5, 5, 4095, 5, 5, 5, 40, 5, 5, 4095, 5, 40, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 4095],
+     [15, 7, 1, 0, 0, 3, 1, 1, 1, 15, 7, 0, 0, 0, 3, 3], 12),
+    ([8000, 8000, 8000, 8000, 8000, 8000, 5952, 8000, 8000, 8000, 8000, 7476, 8000, 8000, 8000, 6982, 8000,
+      8000, 8000, 8000, 8000, 8000, 8000, 8000, 5952],
+     [5, 5, 5, 5, 5, 5, 40, 5, 5, 5, 5, 40, 40, 5, 5, 4095, 5, 5, 5, 5, 5, 5, 5, 5, 40],
+     [3, 1, 1, 0, 7, 7, 1, 0, 1, 7, 7, 0, 1, 0, 1, 7], 11),
+    ([8000, 5952, 8000, 8000, 10047, 5952, 8000, 8000, 8000, 8000, 8000, 8000, 8000, 8000, 8000, 8000, 8000,
+      8000, 8000, 8000, 8000, 8000, 8000, 8000, 5952],
+     [5, 40, 5, 5, 40, 4095, 5, 5, 5, 5, 5, 5, 40, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 40],
+     [15, 1, 0, 15, 15, 0, 0, 1, 3, 7, 15, 0, 15, 1, 7, 7], 12),
+]
+
+
+def lowest_pass_residual(pixels, settings):
+    result = model.classify_window(pixels, settings)
+    lowest = 0
+    for plane in (result["plane0"], result["plane1"]):
+        if plane[0]:
+            continue
+        _, a, b, c = plane
+        for i, (dx, dy) in enumerate(model.OFFSETS):
+            if i != model.CENTRE and pixels[i][0]:
+                lowest = min(lowest, 4 * result["rel_depth"][i] - (a * dx + b * dy + c))
+    return lowest
+
+
+def extreme_frames(case):
+    for depths, amplitudes, weight, norm_shift in EXTREME_WINDOWS:
+        scene = Scene(9, 5, depth=8000, amplitude=5)
+        for i, (dx, dy) in enumerate(model.OFFSETS):
+            scene.depth[2 + dy][4 + dx] = depths[i]
+            scene.amplitude[2 + dy][4 + dx] = amplitudes[i]
+        changes = {"frame_width": 9, "frame_height": 5, "min_valid": 0, "grad_thresh": 0, "edge_thresh": 0,
+                   "weight": weight, "norm_shift": norm_shift}
+        settings = model.Settings(min_valid=0, grad_thresh=0, edge_thresh=0, weight=list(weight),
+                                  norm_shift=norm_shift)
+        pixels = [(int(amplitudes[i] >= settings.amp_min), depths[i], amplitudes[i], 0) for i in range(25)]
+        assert lowest_pass_residual(pixels, settings) < -32768
+        case.frame(scene, changes)
 
 
 def case_settings():
