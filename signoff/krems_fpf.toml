@@ -3,8 +3,17 @@ name = "krems_fpf-$variant"
 design = "design.json"
 patience = 4
 
+# power variants: func (sustained workload) and shift (random chain data),
+# each over the window that its run prints
 [vars]
 variant = "func"
+power_run = "test=workload"
+
+[power]
+mode = "$variant"
+workload = "$power_run"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 
 [files]
 synth = "build/krems_fpf/synth.v"

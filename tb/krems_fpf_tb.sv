@@ -1413,6 +1413,9 @@ module krems_fpf_tb;
     span = accept_cycle[stop] - accept_cycle[start];
     rate = real'(span) / real'(stop - start);
     $display("FIGURE cycles_per_pixel %0.2f", rate);
+    // window of the power analysis: the steady frames, from clk edges
+    $display("FIGURE power_start_ns %0.1f", (real'(accept_cycle[start]) - 0.5) * period_ns);
+    $display("FIGURE power_end_ns %0.1f", (real'(accept_cycle[stop]) - 0.5) * period_ns);
     if (span != longint'(slot_cycles) * longint'(stop - start))
       report_error($sformatf("input took %0d cycles for %0d pixels, expected %0d a pixel", span, stop - start,
                              slot_cycles));
@@ -1436,10 +1439,12 @@ module krems_fpf_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
     scan_en = 1'b1;
+    $display("FIGURE power_start_ns %0.1f", $realtime);
     repeat (400) begin
       @(negedge clk);
       scan_in = 16'($urandom);
     end
+    $display("FIGURE power_end_ns %0.1f", $realtime);
     @(negedge clk);
     scan_en = 1'b0;
     @(negedge clk);
