@@ -446,6 +446,19 @@ EXTREME_WINDOWS = [
       10047, 8000, 8000, 8000, 8000, 8000, 8000, 5952],
      [5, 5, 5, 5, 5, 5, 4095, 5, 5, 4095, 5, 4095, 40, 5, 5, 5, 4095, 4095, 5, 5, 5, 5, 5, 5, 40],
      [3, 7, 7, 0, 0, 15, 1, 1, 0, 1, 3, 0, 15, 1, 1, 1], 17),
+    # the same at the pixel (2, -1), with FLY_THRESH 0 so that the output depth follows c2
+    ([8000, 8000, 8000, 8000, 8000, 5952, 8000, 8000, 8000, 8000, 8000, 8000, 8000, 10047, 5952, 8000, 8000,
+      8000, 8000, 8000, 8000, 5952, 8000, 8000, 10047],
+     [5, 5, 5, 5, 5, 40, 5, 5, 5, 5, 5, 5, 40, 4095, 40, 5, 5, 5, 5, 5, 5, 40, 5, 5, 4095],
+     [15, 15, 0, 0, 7, 0, 0, 3, 7, 15, 7, 7, 1, 15, 15, 7], 17, 0),
+    ([5952, 8000, 8000, 8000, 8000, 8000, 8000, 8000, 8000, 8000, 8000, 5952, 8000, 10047, 5952, 7343, 8000,
+      8000, 8000, 8000, 8000, 5952, 8000, 8000, 8000],
+     [40, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 40, 40, 4095, 4095, 4095, 5, 5, 5, 5, 5, 4095, 5, 5, 5],
+     [3, 0, 15, 7, 3, 7, 7, 1, 1, 1, 7, 3, 1, 7, 7, 0], 17, 0),
+    ([8000, 10047, 6082, 8000, 8000, 8000, 8000, 8000, 8075, 8000, 8000, 8000, 8000, 8000, 8000, 8000, 8000,
+      8000, 8000, 8000, 8000, 5952, 8000, 10047, 8000],
+     [5, 4095, 4095, 5, 5, 5, 5, 5, 40, 5, 5, 5, 40, 5, 5, 5, 5, 5, 5, 5, 5, 40, 5, 4095, 5],
+     [7, 7, 0, 1, 15, 7, 7, 15, 1, 1, 7, 1, 3, 0, 7, 0], 17, 0),
 ]
 
 
@@ -463,15 +476,18 @@ def lowest_pass_residual(pixels, settings):
 
 
 def extreme_frames(case):
-    for depths, amplitudes, weight, norm_shift in EXTREME_WINDOWS:
-        scene = Scene(9, 5, depth=8000, amplitude=5)
-        for i, (dx, dy) in enumerate(model.OFFSETS):
-            scene.depth[2 + dy][4 + dx] = depths[i]
-            scene.amplitude[2 + dy][4 + dx] = amplitudes[i]
-        changes = {"frame_width": 9, "frame_height": 5, "min_valid": 0, "grad_thresh": 0, "edge_thresh": 0,
-                   "weight": weight, "norm_shift": norm_shift}
-        settings = model.Settings(min_valid=0, grad_thresh=0, edge_thresh=0, weight=list(weight),
-                                  norm_shift=norm_shift)
+    # three copies of each window, seven columns apart, so that every lane takes one
+    for depths, amplitudes, weight, norm_shift, *fly in EXTREME_WINDOWS:
+        fly_thresh = fly[0] if fly else 128
+        scene = Scene(23, 5, depth=8000, amplitude=5)
+        for centre in (4, 11, 18):
+            for i, (dx, dy) in enumerate(model.OFFSETS):
+                scene.depth[2 + dy][centre + dx] = depths[i]
+                scene.amplitude[2 + dy][centre + dx] = amplitudes[i]
+        changes = {"frame_width": 23, "frame_height": 5, "min_valid": 0, "grad_thresh": 0, "edge_thresh": 0,
+                   "fly_thresh": fly_thresh, "weight": weight, "norm_shift": norm_shift}
+        settings = model.Settings(min_valid=0, grad_thresh=0, edge_thresh=0, fly_thresh=fly_thresh,
+                                  weight=list(weight), norm_shift=norm_shift)
         pixels = [(int(amplitudes[i] >= settings.amp_min), depths[i], amplitudes[i], 0) for i in range(25)]
         assert lowest_pass_residual(pixels, settings) < -32768
         case.frame(scene, changes)
