@@ -34,28 +34,9 @@ proc is_flop {master} {
 }
 
 # synchronizer first stages
-# The rtl names every krems_sync and krems_reset_sync instance, and the first
-# register of both is called stage.
-set sync_instances {}
-foreach file [glob rtl/*.sv] {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  foreach {match instance} [regexp -all -inline {(?:^|\n)\s*krems_(?:reset_)?sync\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
-    lappend sync_instances $instance
-  }
-}
-set sync_instances [lsort -unique $sync_instances]
+source flow/synchronizers.tcl
+set sync_instances [sync_instances]
 puts "synchronizers: $sync_instances"
-
-proc is_first_stage {name} {
-  foreach instance $::sync_instances {
-    if {[regexp "(^|\[./\])$instance\[./\]stage\\M" $name]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # group gates
 set group_gate {}
@@ -293,7 +274,7 @@ foreach group $groups {
     # a chain never ends on a synchronizer's first stage
     set last [expr {[llength $members] - 1}]
     set swap $last
-    while {$swap >= 0 && [is_first_stage [lindex $members $swap]]} {
+    while {$swap >= 0 && [is_first_stage [lindex $members $swap] $sync_instances]} {
       incr swap -1
     }
     if {$swap < 0} {
