@@ -96,3 +96,5 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-place check-floorplan test-floorplan test-flow-checks
 	signoff run signoff/krems_fpf.toml --early $(BUILD)/3_2_detail_place.odb --out build/signoff/early
+
+include flow/backend.mk

@@ -1,0 +1,64 @@
+PYTHON_EXE ?= python3
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_NAME = RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# the memory's bit cells are empty in its own GDS
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: scan-chains cts global-route detailed-route fill final gds check-scan-balance check-skew test-scan test-skew
+
+scan-chains: $(BUILD)/3_3_scan_chains.odb
+cts: $(BUILD)/4_1_cts.odb
+global-route: $(BUILD)/5_1_global_route.odb
+detailed-route: $(BUILD)/5_2_detailed_route.odb
+fill: $(BUILD)/6_1_fill.odb
+final: $(BUILD)/final.odb $(BUILD)/final.gds
+
+# stages after detailed placement
+$(BUILD)/3_3_scan_chains.odb: flow/scan_chains.tcl flow/synchronizers.tcl $(BUILD)/3_2_detail_place.odb $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+$(BUILD)/4_1_cts.odb: flow/cts.tcl flow/clock_groups.tcl flow/report_corners.tcl $(BUILD)/3_3_scan_chains.odb $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+$(BUILD)/5_1_global_route.odb: flow/global_route.tcl $(BUILD)/4_1_cts.odb $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+$(BUILD)/5_2_detailed_route.odb: flow/detail_route.tcl $(BUILD)/5_1_global_route.odb $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+$(BUILD)/6_1_fill.odb: flow/fill.tcl $(BUILD)/5_2_detailed_route.odb $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+$(BUILD)/final.odb: flow/final.tcl $(BUILD)/6_1_fill.odb $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+$(BUILD)/final.def: $(BUILD)/final.odb
+
+# GDS
+# KLayout reads the LEF paths of the .lyt relative to the DEF's folder, and a
+# DEF streamed from elsewhere loses its vias with only a warning, so the .lyt
+# is written beside the DEF.
+$(BUILD)/final.gds: $(BUILD)/final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD)/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef \
+	  --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+	klayout -zz -rd design_name=krems_fpf -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1
+
+# checks
+check-scan-balance: $(BUILD)/final.odb
+	$(OPENROAD) scripts/check_scan_balance.tcl
+
+check-skew: $(BUILD)/final.odb
+	$(OPENROAD) scripts/check_skew.tcl
+
+test-scan: $(BUILD)/3_3_scan_chains.odb
+	tests/scan/run.sh
+
+test-skew: $(BUILD)/final.odb
+	tests/skew/run.sh

@@ -1,0 +1,169 @@
+source flow/setup.tcl
+load_stage 3_3_scan_chains
+
+set block [ord::get_db_block]
+
+# phase counter
+# The two phase flops sit on the clk pin's own net beside the group gates. Left
+# on the tree, they would be balanced against the gated branches through some
+# fifty delay buffers, so they are taken off it and put back afterwards.
+set clock_net [[$block findBTerm clk] getNet]
+set held {}
+foreach iterm [$clock_net getITerms] {
+  if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+    lappend held $iterm
+    $iterm disconnect
+  }
+}
+
+# gate drive
+# A clock gate (sg13g2_slgcp_1) cannot drive the trunk to its subtree, whose
+# root the tree builder places at the centre of the sinks (1.4 ns of slew seen).
+# Each gate gets a sg13g2_buf_16 beside it.
+set drive_master [[ord::get_db] findMaster sg13g2_buf_16]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  set drive [odb::dbInst_create $block $drive_master "[$inst getName]_drive"]
+  set driven [odb::dbNet_create $block "[$net getName]_drive"]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+  }
+  [$drive findITerm A] connect $net
+  [$drive findITerm X] connect $driven
+  lassign [$inst getLocation] x y
+  $drive setLocation $x $y
+  $drive setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
+# core tree
+# The kit's Liberty allows a fanout of 8 on every net, clock nets too, so the
+# leaf clusters hold eight sinks. Trunks get a buffer every 300 um, which gave
+# 0.6 ns less insertion delay than 100 um at the same skew. The tree is built
+# without non-default rules, because repair_timing stops with ODB-0445 on them.
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 300 \
+  -apply_ndr none \
+  -repair_clock_nets
+
+foreach iterm $held {
+  $iterm connect $clock_net
+}
+
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+write_db $build/4_1_cts_tree.odb
+
+# register-port root delay
+# reg_clk reaches its few registers through a short tree, while clk passes the
+# group gates and a deep tree. Delay cells between the reg_clk pin and the test
+# clock mux bring its arrival at the register port up to that of clk at the
+# registers that take the settings (the shadow registers).
+source flow/clock_groups.tcl
+source flow/report_corners.tcl
+
+proc mean {values} {
+  if {$values eq {}} {
+    error "no latencies to average"
+  }
+  set total [expr [join $values +]]
+  return [expr {$total / [llength $values]}]
+}
+
+proc shadow_registers {} {
+  set names {}
+  foreach path [find_timing_paths -from [get_clocks reg_clk] -to [get_clocks clk] -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    dict set names [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  return $names
+}
+
+proc register_clock_gap {shadows} {
+  set arrivals [clock_groups::register_latencies slow [concat [dict keys $shadows] $::port_registers]]
+  set core {}
+  set port {}
+  dict for {name clocks} $arrivals {
+    if {[dict exists $clocks reg_clk]} {
+      lappend port [dict get $clocks reg_clk]
+    }
+    if {[dict exists $shadows $name] && [dict exists $clocks clk]} {
+      lappend core [dict get $clocks clk]
+    }
+  }
+  return [list [mean $core] [mean $port]]
+}
+
+set shadows [shadow_registers]
+set mux [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] *u_reg_clock_mux*] 0]
+set found {}
+clock_groups::trace [[[$block findInst $mux] findITerm X] getNet] 0 found
+set port_registers [lmap name [dict keys $found] {clock_groups::plain $name}]
+puts "shadow registers: [dict size $shadows]"
+set mux_pin [get_pins -hierarchical *u_reg_clock_mux*/A0]
+set pin_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
+set x [ord::dbu_to_microns [expr {[$pin_box xMax] + [ord::microns_to_dbu 10]}]]
+set y [ord::dbu_to_microns [$pin_box yMin]]
+for {set step 0} {$step < 20} {incr step} {
+  lassign [register_clock_gap $shadows] core port
+  set gap [expr {($core - $port) * 1e9}]
+  puts [format "reg_clk root: clk %.3f ns at the shadow registers, reg_clk %.3f ns at the register port" [expr {$core * 1e9}] [expr {$port * 1e9}]]
+  if {$gap < 0.08} {
+    break
+  }
+  # about 0.6 ns a delay cell at the slow corner
+  set cells [expr {$gap > 0.5 ? int($gap / 0.6) : 0}]
+  for {set index 0} {$index <= $cells} {incr index} {
+    set cell [expr {$index < $cells ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+    set net [get_full_name [get_nets -of_objects $mux_pin]]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $mux_pin -location [list $x $y] \
+      -buffer_name reg_clk_delay_${step}_$index -net_name reg_clk_delayed
+    set x [expr {$x + 5}]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# timing repair after the tree
+# The port budgets follow the tree, so the constraints are read again once it
+# stands. Setup repair is bounded while the logic is still being re-pipelined
+# (SETUP_PASSES). Hold is repaired last and may cost setup, because the setup
+# misses of the present netlist would otherwise keep every hold buffer out.
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners "after the tree"
+
+set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 5}]
+if {$setup_passes > 0} {
+  repair_timing -setup -setup_margin 0.0 -repair_tns 0 -skip_last_gasp -max_passes $setup_passes
+}
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+report_corners "after repair"
+
+write_db $build/4_1_cts.odb
+
+# insertion delay and skew
+file mkdir $build/reports
+clock_groups::write_report $build/reports/clock_tree.rpt

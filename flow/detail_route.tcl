@@ -1,0 +1,24 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+load_stage 5_1_global_route
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
+
+# The guides of the global route stage are read back with the database.
+set route_args [list -output_drc $build/reports/route_drc.rpt -output_maze $build/maze.log \
+  -bottom_routing_layer Metal2 -top_routing_layer Metal5 -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+
+# antennas left by the router
+# Each repair reroutes the changed nets from the start, so there are at most two rounds.
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $build/reports/antennas.rpt
+
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+report_design_area
+write_db $build/5_2_detailed_route.odb

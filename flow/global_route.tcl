@@ -1,0 +1,119 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/report_corners.tcl
+load_stage 4_1_cts
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+file mkdir $build/reports
+
+# routing tracks
+# Metal1 to Metal5 must lie on the cells' own grid (0.48 um across, 0.42 um
+# up), which the floorplan sets. The kit's own pitches cost a third more time.
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+  set x_pitch [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 2]]
+  set y_pitch [ord::dbu_to_microns [lindex [$grid getGridPatternY 0] 2]]
+  if {abs($x_pitch - 0.48) > 0.001 || abs($y_pitch - 0.42) > 0.001} {
+    error "$layer_name tracks at $x_pitch x $y_pitch um, 0.48 x 0.42 wanted"
+  }
+}
+
+# memory antennas
+# The memories' LEF gives no antenna values, so check_antennas cannot see the
+# gates behind their inputs. Every memory input gets a diode beside its pin,
+# and every gate that a memory output drives gets one beside that gate.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+
+proc add_diode {net x y name} {
+  global block diode diodes
+  set inst [odb::dbInst_create $block $diode $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr diodes
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach memory [$block getInsts] {
+  if {![[$memory getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal]} {
+      lassign [pin_centre $iterm] x y
+      add_diode $net $x $y "[$memory getName]/${pin}_diode"
+    } elseif {[$iterm isOutputSignal]} {
+      set index 0
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && [$load isInputSignal]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y "[$memory getName]/${pin}_diode_$index"
+          incr index
+        }
+      }
+    }
+  }
+}
+puts "memory pin diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# layer adjustments
+# Room is left on Metal2 and Metal3, where the detailed router works hardest.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+pin_access
+global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
+
+# The congestion report holds one marker for each overflowing edge, and is
+# not written at all when there is none.
+set overflow 0
+if {[file exists $build/reports/congestion.rpt]} {
+  set handle [open $build/reports/congestion.rpt]
+  set overflow [llength [lsearch -all [split [read $handle] "\n"] "violation type*"]]
+  close $handle
+}
+
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# repair with routed wires
+# Slew, capacitance and hold are repaired from the routed parasitics, and only
+# the nets that the repair touched are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $build/reports/antennas_global_route.rpt
+
+estimate_parasitics -global_routing
+report_design_area
+report_corners "after repair"
+puts "global route: $overflow congestion markers"
+
+write_guides $build/route.guide
+write_db $build/5_1_global_route.odb
+
+# congestion picture
+save_image -resolution 2.0 -display_option {Heat Maps/Routing Congestion true} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/reports/congestion.png

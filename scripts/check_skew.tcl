@@ -1,0 +1,70 @@
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/krems_fpf"}]
+set database [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build/final.odb"}]
+set limit 0.6
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/clock_groups.tcl
+
+set failures 0
+proc check {name passed detail} {
+  global failures
+  if {$passed} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc finish {} {
+  if {$::failures > 0} {
+    puts "skew: $::failures failures"
+    exit 1
+  }
+  puts "skew: all checks pass"
+  exit 0
+}
+
+if {[catch {read_db $database} message]} {
+  check database 0 "cannot read $database: $message"
+  finish
+}
+check routed [design_is_routed] "every net of $database is routed"
+
+# parasitics
+# The kit's extraction rules are read once into both corners, unless a SPEF is
+# given (SPEF_FILE).
+if {[info exists ::env(SPEF_FILE)]} {
+  set spef $::env(SPEF_FILE)
+} else {
+  set spef $build/reports/skew.spef
+  file mkdir [file dirname $spef]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $spef
+}
+foreach corner {slow fast} {
+  if {[catch {read_spef -corner $corner $spef} message]} {
+    check parasitics 0 "cannot read $spef at $corner: $message"
+    finish
+  }
+}
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+
+# skew of each shift group at each corner
+set groups [clock_groups::flop_groups]
+foreach corner {slow fast} {
+  set skews [clock_groups::group_skews $corner $groups]
+  foreach group {0 1 2 3} {
+    if {![dict exists $skews $group]} {
+      check skew 0 "group $group at $corner: no flop with a clk latency"
+      continue
+    }
+    lassign [dict get $skews $group] flops low mean high skew
+    check skew [expr {$skew <= $limit}] \
+      [format "group %d at %s: %d flops, latency %.3f to %.3f ns, skew %.3f ns, at most %.1f" $group $corner $flops $low $high $skew $limit]
+  }
+}
+
+finish
