@@ -115,5 +115,5 @@ write_guides $build/route.guide
 write_db $build/5_1_global_route.odb
 
 # congestion picture
-save_image -resolution 2.0 -display_option {Heat Maps/Routing Congestion true} \
+save_image -resolution 2.0 -display_option [list "Heat Maps/Routing Congestion" true] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/reports/congestion.png
