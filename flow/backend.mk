@@ -19,7 +19,7 @@ final: $(BUILD)/final.odb $(BUILD)/final.gds
 $(BUILD)/3_3_scan_chains.odb: flow/scan_chains.tcl flow/synchronizers.tcl $(BUILD)/3_2_detail_place.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
-$(BUILD)/4_1_cts.odb: flow/cts.tcl flow/clock_groups.tcl flow/report_corners.tcl $(BUILD)/3_3_scan_chains.odb $(STAGE_INPUTS)
+$(BUILD)/4_1_cts.odb: flow/cts.tcl flow/clock_groups.tcl flow/skew_trim.tcl flow/report_corners.tcl $(BUILD)/3_3_scan_chains.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
 $(BUILD)/5_1_global_route.odb: flow/global_route.tcl $(BUILD)/4_1_cts.odb $(STAGE_INPUTS)

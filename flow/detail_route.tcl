@@ -4,9 +4,10 @@ load_stage 5_1_global_route
 set_propagated_clock [all_clocks]
 file mkdir $build/reports
 
-# The guides of the global route stage are read back with the database.
+# The guides of the global route stage and the routing layers (Metal2 to
+# Metal5) come with the database.
 set route_args [list -output_drc $build/reports/route_drc.rpt -output_maze $build/maze.log \
-  -bottom_routing_layer Metal2 -top_routing_layer Metal5 -drc_report_iter_step 10 -verbose 1]
+  -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 
 # antennas left by the router
