@@ -1,5 +1,8 @@
+set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/report_corners.tcl
 load_stage 6_1_fill
+set_propagated_clock [all_clocks]
 
 global_connect
 check_placement -verbose
@@ -12,3 +15,16 @@ write_verilog $build/final.v
 # routed picture, small
 save_image -resolution 4.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $build/final.png
+
+# timing with extracted parasitics
+# Extraction drops the router's patches from the database in memory, so it
+# comes after the database and the DEF are written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+report_corners "routed"
