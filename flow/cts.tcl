@@ -1,4 +1,7 @@
 source flow/setup.tcl
+source flow/clock_groups.tcl
+source flow/skew_trim.tcl
+source flow/report_corners.tcl
 load_stage 3_3_scan_chains
 
 set block [ord::get_db_block]
@@ -67,8 +70,6 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-source flow/clock_groups.tcl
-source flow/skew_trim.tcl
 puts "branch trimming: [trim_branches] cells"
 detailed_placement
 estimate_parasitics -placement
@@ -79,7 +80,6 @@ write_db $build/4_1_cts_tree.odb
 # group gates and a deep tree. Delay cells between the reg_clk pin and the test
 # clock mux bring its arrival at the register port up to that of clk at the
 # registers that take the settings (the shadow registers).
-source flow/report_corners.tcl
 
 proc mean {values} {
   if {$values eq {}} {

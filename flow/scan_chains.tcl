@@ -56,7 +56,7 @@ set core_clock_net [net_of [[dict get $group_gate 0] findITerm CLK]]
 # clock tracing
 # Each flop gets the group whose gate reaches its clock pin. A flop is movable
 # when its clock net is a group net or the output of a functional gate directly
-# under one; the register port sits behind the test clock mux and stays put.
+# under one. The register port sits behind the test clock mux and stays put.
 set flop_group {}
 set flop_movable {}
 set functional_gates {}
