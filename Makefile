@@ -101,3 +101,5 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-place check-floorplan test-floorplan test-flow-checks fourstate
 	signoff run signoff/krems_fpf.toml --early $(BUILD)/3_2_detail_place.odb --out build/signoff/early
+
+include flow/backend.mk
