@@ -23,7 +23,9 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # memory antennas
 # The memories' LEF gives no antenna values, so check_antennas cannot see the
 # gates behind their inputs. Every memory input gets a diode beside its pin,
-# and every gate that a memory output drives gets one beside that gate.
+# and every gate that a memory output drives gets one beside that gate. Their
+# names take no slash after the memory's, or a SPEF reader takes them for pins
+# of the memory.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 
@@ -53,13 +55,13 @@ foreach memory [$block getInsts] {
     set pin [[$iterm getMTerm] getName]
     if {[$iterm isInputSignal]} {
       lassign [pin_centre $iterm] x y
-      add_diode $net $x $y "[$memory getName]/${pin}_diode"
+      add_diode $net $x $y "[$memory getName]_${pin}_diode"
     } elseif {[$iterm isOutputSignal]} {
       set index 0
       foreach load [$net getITerms] {
         if {$load ne $iterm && [$load isInputSignal]} {
           lassign [[$load getInst] getLocation] x y
-          add_diode $net $x $y "[$memory getName]/${pin}_diode_$index"
+          add_diode $net $x $y "[$memory getName]_${pin}_diode_$index"
           incr index
         }
       }
