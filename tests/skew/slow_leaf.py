@@ -7,7 +7,7 @@ good, bad = sys.argv[1:3]
 text = open(good).read()
 
 names = dict(re.findall(r"^(\*\d+) (\S+)$", text.split("*PORTS")[0], re.M))
-leaf = next(index for index, name in names.items() if re.match(r"clknet_leaf_\d+_u_clocking\.gen_group\\?\[0\\?\]", name))
+leaf = next(index for index, name in names.items() if re.match(r"clknet_leaf_\d+_u_clocking\.gen_group\[0\]", name.replace("\\", "")))
 
 out = []
 inside = False
