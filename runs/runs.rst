@@ -106,6 +106,16 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - not run
      - 2.44
      - 179,805 synthesized
+   * - P9
+     - as P8
+     - detailed placement, setup repair on every endpoint
+     - -0.80
+     - -10.02
+     - -0.46
+     - not run
+     - not run
+     - 2.46
+     - 179,805 synthesized, 204,296 placed
 
 S1: one lane alone
 ------------------
@@ -281,3 +291,31 @@ Failing endpoints by unit after detailed placement (worst slack in ns): lane sol
      -2.70   slack (VIOLATED)
 
 The first path is the last divide stage feeding b of column 0 into the plane term of the next pass in the same cycle, across a 2 mm wire between the lane's solver and its weight logic. Placement is not timing driven and keeps no unit together, so a lane's parts spread along the channel. The second is a 21 x 21 product in one cycle whose Booth selects fan out to 21 rows.
+
+P9: setup repair on every endpoint
+----------------------------------
+
+``repair_timing`` now works on every failing endpoint instead of the worst one alone. On the P8 netlist and floorplan it resized 2,393 cells, added 972 buffers and took 19 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P8
+     - P9
+   * - WNS / TNS after global placement and repair (ns)
+     - -2.56 / -1,512
+     - -0.40 / -3.02
+   * - WNS / TNS after detailed placement (ns)
+     - -2.70 / -1,607
+     - -0.80 / -10.02
+   * - failing endpoints after detailed placement
+     - about 1,600
+     - 199
+
+Legalization moved cells by up to 293 um and cost 0.4 ns, so the placed slack misses the -0.43 ns target by 0.37 ns. Two ways to win it back after detailed placement were tried from the P9 database and dropped:
+
+- ``repair_timing`` on every endpoint, then a second full legalization: the repair reached -0.46 ns, legalization left -1.04 ns.
+- The same with every cell that the repair had not touched locked, so that only 914 new and resized cells moved (by 46 um at most): -1.00 ns. The worst path then ran through 35 ``rebuffer`` cells (``sg13g2_buf_1``) in series on one net of a lane's divisor, which the repair had strung up without a gasp limit.
+
+The committed flow therefore ends placement at -0.80 ns (TNS -10.02 ns, 199 endpoints, all in the lane solvers' divide stages and the screen). A trial of the clock-tree stage on this database gave -3.15 ns at the slow corner after the tree, with hold met at both corners: each shift group's tree spreads its arrivals over 0.58 to 0.96 ns at the slow corner and the core tree's insertion delay is about 3.5 ns. The slack lost to the tree, and the skew limit of 0.6 ns per group, are open.
