@@ -284,7 +284,7 @@ The limit is 2% per rail at 1.25 times the power of each workload, which is 1.6%
 Size
 ----
 
-The planned size was about 32,000 cells with four lanes, with budgets of 5,500 cells for a lane, 3,500 for the screen and 6,800 for the rest. The first synthesis of each unit (runs record S1, and a Yosys synthesis of the whole top against the slow library) gave:
+The planned size was about 32,000 cells with four lanes, with budgets of 5,500 cells for a lane, 3,500 for the screen and 6,800 for the rest. The units synthesized alone (lane synthesis record, after the rebalancing of run P8) and the whole top in the flow gave:
 
 .. list-table::
    :header-rows: 1
@@ -294,21 +294,21 @@ The planned size was about 32,000 cells with four lanes, with budgets of 5,500 c
      - synthesized
    * - fit lane, with its solver and column store (each)
      - 5,500
-     - 28,368
+     - 27,422
    * - screen, with its solver
      - 3,500
-     - 29,012
+     - 25,223
    * - window
      - 2,500
-     - 6,098
+     - 6,098 (first synthesis)
    * - residual, ingress, egress
      - 1,300
-     - 5,162
+     - 5,162 (first synthesis)
    * - line banks and twelve wrappers
      - 1,500
-     - 2,026
+     - 2,026 (first synthesis)
    * - register port, TAP, BIST, clocking
      - 1,500
-     - 1,364
+     - 1,364 (first synthesis)
 
-LANES is therefore 3, the least that meets the pixel rate, which gives about 128,000 cells in that synthesis and 181,053 in the flow's (placement run P2). The planned size is corrected to that figure until the lanes shrink. It is above the specification's ceiling, so the size is an open item. The two changes that the solver's schedule allows are narrower numerator products and one solver shared by two lanes.
+LANES is therefore 3, the least that meets the pixel rate, which gives 179,805 cells in the flow's synthesis (run P8) and 204,296 after placement (run P9). The planned size is corrected to that figure until the lanes shrink. It is above the specification's ceiling, so the size is an open item. The two changes that the solver's schedule allows are narrower numerator products and one solver shared by two lanes.
