@@ -116,6 +116,16 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - not run
      - 2.46
      - 179,805 synthesized, 204,296 placed
+   * - B1
+     - as P5 (RTL of commit 15691b8)
+     - routed, fill, GDS
+     - -9.40
+     - -22,284
+     - -0.37 slow, -0.14 fast
+     - 0
+     - 0 (router), 0 antennas
+     - 2.76 before fill
+     - 208,837 before fill
 
 S1: one lane alone
 ------------------
@@ -319,3 +329,64 @@ Legalization moved cells by up to 293 um and cost 0.4 ns, so the placed slack mi
 - The same with every cell that the repair had not touched locked, so that only 914 new and resized cells moved (by 46 um at most): -1.00 ns. The worst path then ran through 35 ``rebuffer`` cells (``sg13g2_buf_1``) in series on one net of a lane's divisor, which the repair had strung up without a gasp limit.
 
 The committed flow therefore ends placement at -0.80 ns (TNS -10.02 ns, 199 endpoints, all in the lane solvers' divide stages and the screen). A trial of the clock-tree stage on this database gave -3.15 ns at the slow corner after the tree, with hold met at both corners: each shift group's tree spreads its arrivals over 0.58 to 0.96 ns at the slow corner and the core tree's insertion delay is about 3.5 ns. The slack lost to the tree, and the skew limit of 0.6 ns per group, are open.
+
+B1: first routed layout
+-----------------------
+
+The stages after placement were built and run once on the P5 database (the RTL before the rebalancing of P8, which fails setup by 7.95 ns after placement), to have the scan stage, the clock tree, routing and the GDS working before the final netlist. The run used the clock tree of the stage before its branch trimming, and its memory antenna diodes had names that the extracted parasitics could not match, so it differs slightly from the committed stages.
+
+Scan stitching made sixteen chains of 655 or 656 flops, four per shift group, with 2,622 to 2,624 flops per group after 1,903 flops were moved between groups and the lane-0 fit gate was cloned under group 0. Sixty-three flops (the TAP's registers and the shift phase counter) stay off the chains, each listed with its reason in ``scan_chains.txt``. The scan balance check passes; its test fails on each of four damaged inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point in the flow
+     - setup slow WNS / TNS (ns)
+     - hold slow (ns)
+     - setup fast (ns)
+     - hold fast (ns)
+   * - after the clock tree
+     - -8.49 / -26,898
+     - -1.44
+     - +0.59
+     - -1.15
+   * - after hold repair (2,824 buffers)
+     - -8.97 / -27,490
+     - +0.034
+     - +0.59
+     - +0.046
+   * - global route, after repair
+     - -10.30 / -15,163
+     - -0.19
+     - +0.72
+     - -0.04
+   * - routed, extracted
+     - -9.40 / -22,284
+     - -0.37
+     - +1.01
+     - -0.14
+
+Global routing had no overflow (Metal2 60.2%, Metal3 53.3%, Metal4 33.0%, Metal5 32.9%); 2,232 diodes at the memory pins and 575 from antenna repair left no antenna violation. Detailed routing went from 58,950 violations after the first pass to none in 55 minutes, then two antenna rounds took it to 83 minutes. The layout has 208,837 cells before fill, 10.79 m of wire and 1.43 million vias; the GDS streamed with KLayout. The picture is ``runs/routed_p5.png``.
+
+The clock tree is the main finding. Mean insertion delay at the slow corner is 4.43 ns for ``clk``, 4.38 ns for ``reg_clk`` (matched to ``clk`` within 0.04 ns at the 433 shadow registers) and 1.53 ns for ``tck``. Two levels of gating and the tree builder's balancing buffers make it, against the plan's 1.8 mm of wire, and it leaves nothing of the 4.46 ns pixel output budget. The skew check fails at 0.6 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift group
+     - slow (ns)
+     - fast (ns)
+   * - 0
+     - 1.37
+     - 0.50
+   * - 1
+     - 1.35
+     - 0.77
+   * - 2
+     - 0.58
+     - 0.33
+   * - 3
+     - 0.79
+     - 0.31
+
+Branch trimming, committed after this run, brought the worst group from 1.89 to 0.86 ns at the tree stage on this database; on the P9 database a trial of the committed stage gave 0.58 to 0.96 ns. The memory clocks arrive up to 0.47 ns after their input flops in 18 of 24 memory and corner cases, against the plan. Seven scan-data endpoints (two at slow, five at fast) keep hold misses after routing, because repair at global route stopped with RSZ-0064. Setup repair after the tree did nothing in its five passes at this slack. Not run on this layout: sign-off, the DRC and LVS decks, the strict antenna deck, the chain flush and equivalence after scan insertion.
