@@ -26,12 +26,12 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - Shift-group gates at the west end put a 2 mm detour into every core clock path, leaving 0.2 to 0.8 ns of the 4.46 ns pixel output budget.
      - medium
      - The phase counter, group gates and core reset synchronizer sit beside the ``clk`` pin; the ``reg_clk`` tree gets a root delay to match ``clk`` at the register file.
-     - first full pass: insertion delay per clock, skew per shift group, out_ and register-to-core paths in every mode (open)
+     - clock-tree report of the clock-tree stage (insertion delay per clock, skew per shift group, memory clocks against their flops) and the skew check; the first routed layout (runs record B1) fails the skew check in three groups and the port budgets of every mode are not yet judged (open)
    * - R4
      - With 9,000 scan flops a 25.5% group limit allows 2,295 flops in one group, 45 more than a quarter.
      - high
      - No group holds more than ceil(N/4) of the N scan flops of the scan-inserted netlist; scan insertion sets the group of each flop and clones clock gates where needed.
-     - scan balance script on the scan-inserted netlist, with a deliberately unbalanced input (open)
+     - scan balance check on the scan-inserted database, which passes on the first routed layout and fails on a database with 400 flops moved into one group (``make test-scan``)
    * - R5
      - Five 3x3 solvers, twenty multipliers and a window copy in each lane add up to 55,000 to 65,000 cells against 32,000 planned.
      - medium

@@ -360,7 +360,7 @@ The MBIST status register captures [0] DONE, [1] FAIL (any memory), [13:2] FAIL 
 Scan
 ~~~~
 
-With SCAN_MODE held in the instruction register, every flop except the TAP's own and the shift phase counter is part of one of sixteen scan chains (``scan_in[k]`` to ``scan_out[k]``), four for each of four shift groups. The chain definitions are a hand-off file written at scan insertion. Protocol:
+With SCAN_MODE held in the instruction register, every flop except the TAP's own and the shift phase counter is part of one of sixteen scan chains (``scan_in[k]`` to ``scan_out[k]``), four for each of four shift groups. The chain definitions are a hand-off file written at scan insertion (``scan_chains.txt`` beside the final database), with each chain's ports, group, length and flops in shift order, and the flops kept off the chains with their reasons. Protocol:
 
 1. Hold ``rst_n`` and ``reg_rst_n`` low; load SCAN_MODE. Both reset synchronizers are bypassed while the test mode is on, so the resets act directly on the flops.
 2. Release both resets, raise ``scan_en``. Chain group g shifts on core cycles 4n + g only, so each chain shifts once every four core cycles, one quarter of the flops on any edge.
