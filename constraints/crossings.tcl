@@ -6,6 +6,10 @@ set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
+# In test modes reg_rst_n also reaches the data input of the settings reset
+# synchronizer straight from the pin. The pin is given a clock there so that
+# the bound above applies to that input too.
+set_input_delay 0.0 -clock [get_clocks $register_clock] [get_ports reg_rst_n]
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 

@@ -6,7 +6,7 @@ SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # the memory's bit cells are empty in its own GDS
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: scan-chains cts global-route detailed-route fill final gds check-scan-balance check-skew test-scan test-skew
+.PHONY: scan-chains cts global-route detailed-route fill final gds check-scan-balance check-skew test-scan test-skew flush
 
 scan-chains: $(BUILD)/3_3_scan_chains.odb
 cts: $(BUILD)/4_1_cts.odb
@@ -56,6 +56,11 @@ check-scan-balance: $(BUILD)/final.odb
 
 check-skew: $(BUILD)/final.odb
 	$(OPENROAD) scripts/check_skew.tcl
+
+# chain flush on the final netlist, and its self-test with a wrong chain length
+flush: $(BUILD)/final.odb
+	tests/flush/run.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
+	SELFTEST=1 tests/flush/run.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
 test-scan: $(BUILD)/3_3_scan_chains.odb
 	tests/scan/run.sh
