@@ -86,7 +86,7 @@ The detailed plan (pixel arithmetic, programmable frame geometry, settings captu
      - The register-port reset synchronizer is scanned and not bypassed, so random shift data resets about 300 register flops during shift.
      - high
      - Both reset synchronizers are bypassed in test mode.
-     - bench run ``test=shift``; chain flush on the final netlist (open)
+     - bench run ``test=shift``; chain flush on the final netlist of the first routed layout (``make flush``, runs record B1)
    * - P5
      - The last window of a frame needs at least 47 cycles in the screen and a lane, more than the claimed LANES slots before a commit can be applied.
      - low
