@@ -126,6 +126,16 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router), 0 antennas
      - 2.76 before fill
      - 208,837 before fill
+   * - B2
+     - as P8 (RTL of commit dc01405)
+     - routed, fill, GDS
+     - -3.06
+     - -1,220
+     - -0.13 slow, -0.07 fast
+     - 0
+     - 0 (router), 0 antennas
+     - 2.67 before fill
+     - 215,712 before fill
 
 S1: one lane alone
 ------------------
@@ -390,3 +400,36 @@ The clock tree is the main finding. Mean insertion delay at the slow corner is 4
      - 0.31
 
 Branch trimming, committed after this run, brought the worst group from 1.89 to 0.86 ns at the tree stage on this database; on the P9 database a trial of the committed stage gave 0.58 to 0.96 ns. The memory clocks arrive up to 0.47 ns after their input flops in 18 of 24 memory and corner cases, against the plan. Seven scan-data endpoints (two at slow, five at fast) keep hold misses after routing, because repair at global route stopped with RSZ-0064. Setup repair after the tree did nothing in its five passes at this slack. Not run on this layout: sign-off, the DRC and LVS decks, the strict antenna deck, the chain flush and equivalence after scan insertion.
+
+B2: routed layout of the P9 placement
+-------------------------------------
+
+The committed stages ran from the P9 database through scan stitching, the clock tree, routing, fill and GDS (``make final``, 8 threads, about 90 minutes). Scan stitching made sixteen chains of 702 or 703 flops, 2,809 to 2,811 flops per shift group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point in the flow
+     - setup slow WNS / TNS (ns)
+     - hold slow (ns)
+     - setup fast (ns)
+     - hold fast (ns)
+   * - after the clock tree and hold repair (2,499 buffers)
+     - -3.15 / -5,092
+     - +0.056
+     - +1.68
+     - +0.049
+   * - global route, after repair
+     - -3.70 / -691
+     - -0.30
+     - +2.26
+     - -0.18
+   * - routed, extracted
+     - -3.06 / -1,220
+     - -0.13
+     - +1.73
+     - -0.07
+
+Global routing had no overflow (40.9% of the routing resources used, 13.3 m of wire). Detailed routing went from 51,945 violations after the first pass to none, and antenna repair left no violation after 299 diodes at global route and 40 more after detailed routing, beside the diodes at every memory pin. The layout holds 215,712 cells and twelve memories before 264,101 fill cells; cell area with the memories is 3,628,096 um2 (59% of the core). The picture is ``runs/routed.png``.
+
+The clock tree is the same as in the trial of P9: mean insertion delay at the slow corner 3.65 ns for the core clock, with 0.58, 0.58, 0.66 and 0.96 ns of skew in shift groups 0 to 3, and the ``reg_clk`` root matched within 0.04 ns. Setup at the slow corner is lost to the tree (from -0.80 ns placed to -3.15 ns after the tree), because a path between two flops of one group can see most of that group's skew and setup repair after the tree is bounded. The hold misses are on scan-data paths, as in B1. The extracted parasitics miss the antenna diodes at the memory pins (STA-1648), whose names the committed stage now writes without a slash for later runs; the figures above are from the stage's own report, not from sign-off.
