@@ -50,3 +50,14 @@ reason = "scan chains are stitched after placement; the rtl ties scan_out low"
 [[fault]]
 patch = "tests/faults/sram_ignores_mask.patch"
 fails = "bench:run/test=mbist"
+
+# register-port pins that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
+reason = "registers are whole 32-bit words at word addresses, and the slave grants every protection type alike"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[16]", "s_axi_rdata[17]", "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
+reason = "no register is wider than 16 bits, so the upper half of the read data is always 0"
