@@ -3,6 +3,10 @@ name = "krems_fpf-$variant"
 design = "design.json"
 patience = 4
 
+# reg_clk is divided from clk outside the block with aligned rising edges, and
+# every path between the two is timed (the plan, Clocks and modes)
+related_clocks = [["clk", "reg_clk"]]
+
 # power variants: func (sustained workload) and shift (random chain data),
 # each over the window that its run prints
 [vars]
@@ -61,3 +65,41 @@ reason = "registers are whole 32-bit words at word addresses, and the slave gran
 what = "constant_output"
 names = ["s_axi_rdata[16]", "s_axi_rdata[17]", "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
 reason = "no register is wider than 16 bits, so the upper half of the read data is always 0"
+
+# crossings
+# In the test modes the reset synchronizers are bypassed, so each reset pin
+# reaches its flops directly while the tester holds the clocks.
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n", "rst_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "scan modes take every reset straight from its pin, applied by the tester with the clocks stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the core reset is released through the two-flop synchronizer beside the clk pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "the register-port reset is released through its two-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["func", "mbist"]
+reason = "trst_n resets the TAP controller and its instruction register directly, as IEEE 1149.1 asks, with TMS held high while it rises (review finding R8)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+reason = "BIST DONE passes the TAP's two-flop synchronizer into the tck domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_line_banks.gen_plane[*].gen_line[*].u_sram.u_bist_check.fail"]
+gated_by = ["u_mbist.done"]
+reason = "the fail bits are held once BIST is done and the TAP captures them only after DONE has passed its synchronizer"
