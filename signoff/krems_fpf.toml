@@ -76,6 +76,13 @@ modes = ["shift", "capture"]
 reason = "scan modes take every reset straight from its pin, applied by the tester with the clocks stopped"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_clocking.phase"]
+modes = ["func", "mbist"]
+reason = "the shift phase counter takes rst_n straight from the pin so that the group order is fixed at release; its value only selects a gate while shifting, and in these modes every group gate is open"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
