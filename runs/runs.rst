@@ -435,3 +435,5 @@ Global routing had no overflow (40.9% of the routing resources used, 13.3 m of w
 The clock tree is the same as in the trial of P9: mean insertion delay at the slow corner 3.65 ns for the core clock, with 0.58, 0.58, 0.66 and 0.96 ns of skew in shift groups 0 to 3, and the ``reg_clk`` root matched within 0.04 ns. Setup at the slow corner is lost to the tree (from -0.80 ns placed to -3.15 ns after the tree), because a path between two flops of one group can see most of that group's skew and setup repair after the tree is bounded. The hold misses are on scan-data paths, as in B1. The parasitics that the final stage reads back miss the antenna diodes at the memory pins (STA-1648 on names such as ``u_sram/u_macro_A_DIN[3]_diode``, which still hold a slash), so those nets are partly unannotated in the stage's report. The figures above are from that report, not from sign-off.
 
 Project checks on this layout: the scan balance check passes (2,809 to 2,811 flops a group, chains of 702 or 703, no excluded flop on a chain, no chain ending on a synchronizer's first stage); the chain flush on ``final.v`` passes for all sixteen chains; the skew check on extracted parasitics fails at the slow corner in groups 0 (0.710 ns) and 3 (0.652 ns) and passes in groups 1 (0.585 ns) and 2 (0.544 ns) and at the fast corner (0.27 to 0.43 ns). A sign-off run on this layout was started; at the time of this record lock, design, bench, placement, antenna, equivalence (with ``scan_en`` at 0) and coverage had passed, and structure had failed on sixteen constant read-data bits and ten unread address and protection pins, which the register map leaves unused and which the configuration now lists with their reasons; with them, ``signoff run --only structure`` passes (7 of 7 items).
+
+Crossings failed in the first full runs because the configuration listed no crossing and did not relate ``clk`` and ``reg_clk``, which the plan times together. With the two clocks related and entries for the reset synchronizers, the direct resets of the test modes and of the shift phase counter, the TAP's ``trst_n``, the BIST DONE synchronizer and the fail bits that it qualifies, ``signoff run --only crossings`` passes on this layout (13 of 13 items). Those entries other than the synchronizer and reset schemes are taken on their written reasons and are not verified by the check.
