@@ -17,7 +17,7 @@ MODES = func shift capture mbist
 # one OpenROAD run at a time, each on NUM_CORES threads
 .NOTPARALLEL:
 
-.PHONY: synth floorplan place report route-estimate check-floorplan test-floorplan check-place test-flow-checks fourstate ci clean
+.PHONY: synth floorplan place report route-estimate check-floorplan test-floorplan check-place test-flow-checks fourstate ci signoff clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_5_pdn.odb
@@ -103,3 +103,17 @@ ci:
 	signoff run signoff/krems_fpf.toml --early $(BUILD)/3_2_detail_place.odb --out build/signoff/early
 
 include flow/backend.mk
+
+# sign-off
+# Every result is rebuilt, then both power variants are signed off and the
+# project's own layout checks run. A failing step does not stop the later ones,
+# so that one run lists every miss; the target fails if any step failed.
+signoff: final
+	status=0; \
+	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -j $(NUM_CORES) --out build/signoff/krems_fpf-func || status=1; \
+	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -D variant=shift -D power_run=test=shift -j $(NUM_CORES) \
+	  --out build/signoff/krems_fpf-shift || status=1; \
+	for check in check-scan-balance check-skew flush fourstate test-scan test-skew; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status

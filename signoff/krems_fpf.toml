@@ -12,6 +12,8 @@ related_clocks = [["clk", "reg_clk"]]
 [vars]
 variant = "func"
 power_run = "test=workload"
+# the flow's build folder that holds the layout to judge
+layout = "build/krems_fpf"
 
 [power]
 mode = "$variant"
@@ -20,9 +22,9 @@ from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 
 [files]
-synth = "build/krems_fpf/synth.v"
-odb = "build/krems_fpf/final.odb"
-gds = "build/krems_fpf/final.gds"
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
