@@ -29,6 +29,9 @@ source $constraints/crossings.tcl
 # pins keep their reg_clk budget. This holds because the tester applies these
 # pins before the shift and holds them through capture, and strobes the outputs
 # before the capture edge.
+# The top-level testbench checks this in scan mode by reporting any s_axi input
+# that changes within two clk cycles of a capture edge and any use of the
+# register port while SCAN_MODE is loaded.
 set_multicycle_path -setup 2 -from $axi_inputs -to [get_clocks clk]
 set_multicycle_path -hold 1 -from $axi_inputs -to [get_clocks clk]
 set_multicycle_path -setup -start 2 -from [get_clocks clk] -to $axi_outputs

@@ -30,6 +30,9 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk reg_clk}]
 # register port under scan
 # With test_mode free the register file also sees clk, where its pins have two
 # core cycles (the tester holds them through capture).
+# The top-level testbench checks this in scan mode by reporting any s_axi input
+# that changes within two clk cycles of a capture edge and any use of the
+# register port while SCAN_MODE is loaded.
 set_multicycle_path -setup 2 -from $axi_inputs -to [get_clocks clk]
 set_multicycle_path -hold 1 -from $axi_inputs -to [get_clocks clk]
 set_multicycle_path -setup -start 2 -from [get_clocks clk] -to $axi_outputs

@@ -708,16 +708,46 @@ module krems_fpf_tb;
     tap_run(1, {127'h0, tms_value}, {127'h0, tdi_value});
   endtask
 
+  // SCAN_MODE counts as loaded from the start of its instruction scan to the end of the next one
+  bit scan_mode_loaded = 0;
+
+  always @(negedge trst_n) scan_mode_loaded = 0;
+
   task automatic tap_go_idle();
     tap_run(6, 128'b011111, 128'h0);
+    scan_mode_loaded = 0;
   endtask
 
   // from Run-Test/Idle back to it, with the capture value checked
   task automatic tap_ir_scan(input logic [3:0] code);
+    if (code == IR_SCAN_MODE) scan_mode_loaded = 1;
     tap_run(10, 128'b01_1000_0011, {118'h0, 2'b00, code, 4'b0000});
+    if (code != IR_SCAN_MODE) scan_mode_loaded = 0;
     if (tap_tdo_bits[7:4] !== 4'b0001)
       report_error($sformatf("Capture-IR shifted out %b, expected 0001", tap_tdo_bits[7:4]));
   endtask
+
+  // register port under scan
+  // The capture-mode multicycle paths hold only if the s_axi inputs stay put from two clk edges before
+  // every capture edge, and if nothing reads the s_axi outputs while SCAN_MODE is loaded.
+  longint axi_input_cycle = 0;
+
+  always @(s_axi_awvalid or s_axi_awaddr or s_axi_awprot or s_axi_wvalid or s_axi_wdata or s_axi_wstrb or
+           s_axi_bready or s_axi_arvalid or s_axi_araddr or s_axi_arprot or s_axi_rready) begin
+    axi_input_cycle = cycle;
+  end
+
+  always @(posedge clk) begin
+    if (scan_mode_loaded) begin
+      if (!scan_en && cycle - axi_input_cycle < 3)
+        report_error($sformatf("capture check: an s_axi input changed less than %0d clk cycles before a capture edge",
+                               cycle - axi_input_cycle));
+      if (write_busy || read_busy || write_request || read_request)
+        report_error("capture check: the register-port master is busy while SCAN_MODE is loaded");
+      if (axi_defined)
+        report_error("capture check: the s_axi outputs are judged while SCAN_MODE is loaded");
+    end
+  end
 
   task automatic tap_dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     logic [127:0] tms_bits;
@@ -1428,17 +1458,45 @@ module krems_fpf_tb;
   endtask
 
   task automatic test_shift();
+    int glitch_lead;
     start_up(0);
     write_register(GRAD_THRESH, 32'h1234, 4'hF, 1'b0);
+
+    // +capture_glitch[=N] moves s_axi_wdata[0] N cycles before the capture edge, to show the capture check failing
+    glitch_lead = $test$plusargs("capture_glitch") ? 1 : 0;
+    void'($value$plusargs("capture_glitch=%d", glitch_lead));
+
+    // register-port pins for the capture, applied before the shift and held through it
+    axi_defined = 0;
+    @(negedge clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = GRAD_THRESH;
+    s_axi_awprot = 3'b010;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'h0000_A5C3;
+    s_axi_wstrb = 4'b1011;
+    s_axi_bready = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = FLY_THRESH;
+    s_axi_arprot = 3'b101;
+    s_axi_rready = 1'b1;
+
     tap_step(1'b0, 1'b0);
     tap_ir_scan(IR_SCAN_MODE);
     stream_defined = 0;
-    axi_defined = 0;
 
     @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
     scan_en = 1'b1;
+    if (glitch_lead > 0) begin
+      fork
+        begin
+          repeat (402 - glitch_lead) @(negedge clk);
+          s_axi_wdata[0] = ~s_axi_wdata[0];
+        end
+      join_none
+    end
     $display("FIGURE power_start_ns %0.1f", $realtime);
     repeat (400) begin
       @(negedge clk);
@@ -1446,6 +1504,22 @@ module krems_fpf_tb;
     end
     $display("FIGURE power_end_ns %0.1f", $realtime);
     @(negedge clk);
+    scan_en = 1'b0;
+    @(negedge clk);
+    @(negedge clk);
+
+    // unload shift, during which the tester parks the register port
+    scan_en = 1'b1;
+    @(negedge clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    repeat (32) begin
+      @(negedge clk);
+      scan_in = 16'($urandom);
+    end
     scan_en = 1'b0;
     @(negedge clk);
     @(negedge clk);
