@@ -116,6 +116,16 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - not run
      - 2.46
      - 179,805 synthesized, 204,296 placed
+   * - P10
+     - as P8
+     - detailed placement, rebuffer chains removed, repair after legalization
+     - -0.02
+     - -0.03
+     - -0.46
+     - not run
+     - not run
+     - 2.46
+     - 179,805 synthesized, 204,449 placed and twelve memories
    * - B1
      - as P5 (RTL of commit 15691b8)
      - routed, fill, GDS
@@ -339,6 +349,38 @@ Legalization moved cells by up to 293 um and cost 0.4 ns, so the placed slack mi
 - The same with every cell that the repair had not touched locked, so that only 914 new and resized cells moved (by 46 um at most): -1.00 ns. The worst path then ran through 35 ``rebuffer`` cells (``sg13g2_buf_1``) in series on one net of a lane's divisor, which the repair had strung up without a gasp limit.
 
 The committed flow therefore ends placement at -0.80 ns (TNS -10.02 ns, 199 endpoints, all in the lane solvers' divide stages and the screen). A trial of the clock-tree stage on this database gave -3.15 ns at the slow corner after the tree, with hold met at both corners: each shift group's tree spreads its arrivals over 0.58 to 0.96 ns at the slow corner and the core tree's insertion delay is about 3.5 ns. The slack lost to the tree, and the skew limit of 0.6 ns per group, are open.
+
+P10: repair after legalization
+------------------------------
+
+The P9 database after global placement and repair held 997 ``rebuffer`` cells, 13 chains of three or more in series, the longest 32 cells on a divisor net of lane 1. Removing the chains left the worst slack at -0.40 ns and cut TNS from -3.02 to -2.33 ns, and fewer cells then moved in legalization. The detailed placement stage now removes the chains, legalizes, repairs setup again on every endpoint, removes the new chains, repairs once more by sizing and pin swaps alone, and legalizes only the cells that the two repairs added or resized, with every other cell locked. A trial at 4 threads and the committed stage at 8 gave the same figures at each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the detailed placement stage
+     - WNS (ns)
+     - TNS (ns)
+   * - P9 after global placement and repair
+     - -0.403
+     - -3.02
+   * - chains removed (141 cells), legalized
+     - -0.550
+     - -8.24
+   * - full repair
+     - -0.360
+     - -0.75
+   * - chains removed again (112 cells)
+     - -0.412
+     - -0.72
+   * - repair by sizing and pin swaps
+     - -0.003
+     - -0.00
+   * - changed cells legalized (P10)
+     - -0.02
+     - -0.03
+
+The placed slack is now within the -0.43 ns target (5% of the period) at the slow corner in func, with scan flops, clock gates, 5% derates and uncertainty in. The stage takes about 20 minutes at 8 threads. The same trial with an incremental global placement ahead of legalization gave identical figures and was dropped. Cell area is 2.46 mm2 without the memories (56% of the core with them), and 204,461 instances are placed, the twelve memories among them.
 
 B1: first routed layout
 -----------------------
