@@ -62,8 +62,18 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
+# Sign-off wants a tree between a clock pin and its registers, so the phase
+# flops come back behind a buffer of their own.
+set phase_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] phase_clock_buffer]
+set phase_net [odb::dbNet_create $block phase_clock]
+$phase_net setSigType CLOCK
+[$phase_buffer findITerm A] connect $clock_net
+[$phase_buffer findITerm X] connect $phase_net
+lassign [[[lindex $held 0] getInst] getLocation] x y
+$phase_buffer setLocation $x $y
+$phase_buffer setPlacementStatus PLACED
 foreach iterm $held {
-  $iterm connect $clock_net
+  $iterm connect $phase_net
 }
 
 set_propagated_clock [all_clocks]
@@ -73,6 +83,12 @@ estimate_parasitics -placement
 puts "branch trimming: [trim_branches] cells"
 detailed_placement
 estimate_parasitics -placement
+set leaf_targets [leaf_targets 0.9]
+foreach round {1 2 3} {
+  trim_leaves $leaf_targets $round
+  detailed_placement
+  estimate_parasitics -placement
+}
 write_db $build/4_1_cts_tree.odb
 
 # register-port root delay

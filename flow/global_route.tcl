@@ -24,13 +24,15 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # The memories' LEF gives no antenna values, so check_antennas cannot see the
 # gates behind their inputs. Every memory input gets a diode beside its pin,
 # and every gate that a memory output drives gets one beside that gate. Their
-# names take no slash after the memory's, or a SPEF reader takes them for pins
-# of the memory.
+# names hold no slash or bracket: with the memory's own name in them, a SPEF
+# reader took them for pins of the memory, and sign-off's power analysis could
+# not match its parasitics to the layout (run B2).
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 
 proc add_diode {net x y name} {
   global block diode diodes
+  regsub -all {[^A-Za-z0-9_]} $name _ name
   set inst [odb::dbInst_create $block $diode $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -98,7 +100,13 @@ report_corners "global route"
 # Slew, capacitance and hold are repaired from the routed parasitics, and only
 # the nets that the repair touched are routed again.
 global_route -start_incremental
-repair_design
+# Detailed routing added about a fifth to the estimated wire loads, and sign-off
+# found memory outputs over their 64 fF and memory inputs over the typical
+# corner's 0.48 ns edge (run B2), so slew and capacitance keep a margin here.
+repair_design -slew_margin 20 -cap_margin 25
+# Scan-data paths lost up to 0.1 ns of hold from here to the routed layout (run
+# B2). Where setup allows, hold is repaired with that much more margin first.
+repair_timing -hold -hold_margin 0.15
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

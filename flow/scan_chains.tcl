@@ -294,7 +294,7 @@ foreach group $groups {
 # scan_en never reaches the functional path.
 set test_mode_net [$block findNet [get_full_name [get_nets -of_objects [tap_select test_mode]]]]
 set scan_en_net [[$block findBTerm scan_en] getNet]
-set and_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_enable_gate]
+set and_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_2] scan_enable_gate]
 set scan_enable [odb::dbNet_create $block scan_enable]
 [$and_gate findITerm A] connect $scan_en_net
 [$and_gate findITerm B] connect $test_mode_net
@@ -346,6 +346,68 @@ foreach chain $chains {
   set buffer [port_buffer $out_port]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $out_net
+}
+
+# scan enable tree
+# Left to repair_design, the enable reached its 11,000 flops through chains of
+# small buffers, 5.6 ns from the pin (run B2). It gets a tree of its own: the
+# sinks are halved across their wider extent until at most eight remain, each
+# such cluster gets a buffer at its centre, and the buffers are clustered the
+# same way, level by level.
+proc split_sinks {sinks} {
+  if {[llength $sinks] <= 8} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+set sinks {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+}
+set level 0
+while {[llength $sinks] > 8} {
+  set master_name [expr {$level == 0 ? "sg13g2_buf_4" : ($level == 1 ? "sg13g2_buf_8" : "sg13g2_buf_16")}]
+  set master [[ord::get_db] findMaster $master_name]
+  set next {}
+  set index 0
+  foreach cluster [split_sinks $sinks] {
+    set buffer [odb::dbInst_create $block $master "scan_enable_tree_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+    set x 0
+    set y 0
+    foreach sink $cluster {
+      set iterm [lindex $sink 0]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    set x [expr {$x / [llength $cluster]}]
+    set y [expr {$y / [llength $cluster]}]
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  puts "scan enable tree level $level: $index buffers"
+  set sinks $next
+  incr level
+}
+foreach sink $sinks {
+  [lindex $sink 0] connect $scan_enable
 }
 
 # hand-off file

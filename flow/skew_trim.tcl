@@ -136,3 +136,96 @@ proc trim_branches {} {
   }
   return $cells
 }
+
+# leaf trimming
+# After the branches, flops of one group still spread by up to 0.96 ns, and the
+# four groups' means by 0.5 ns (P9 trial). The fast-corner hold repair then put
+# up to five delay cells on paths that already failed setup (run B2). Every
+# leaf net whose flops all arrive before a common target is delayed by the
+# difference. The targets are a quantile of all the groups' flop latencies at
+# each corner, taken once, so that the groups line up as well. A cell gives
+# about half its slow delay at the fast corner, and the delay added is the
+# smaller of the two corners' needs, so that no leaf ends up late at either.
+# Cell delays are taken on the high side and the trim is repeated, because an
+# overshoot cannot be taken back. A leaf net that also feeds buffers or gates
+# is delayed at its flops alone, so that nothing below it moves. Memory clock
+# pins stay early.
+proc leaf_latencies {} {
+  set block [ord::get_db_block]
+  set slow [clock_groups::register_latencies slow]
+  set fast [clock_groups::register_latencies fast]
+  set leaves {}
+  dict for {name group} [clock_groups::flop_groups] {
+    set plain [clock_groups::plain $name]
+    if {![dict exists $slow $plain clk] || ![dict exists $fast $plain clk]} {
+      continue
+    }
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    dict lappend leaves [$net getName] [list [expr {[dict get $slow $plain clk] * 1e9}] \
+      [expr {[dict get $fast $plain clk] * 1e9}] "[clock_groups::plain $name]/CLK"]
+  }
+  return $leaves
+}
+
+proc leaf_targets {quantile} {
+  set slow {}
+  set fast {}
+  foreach flops [dict values [leaf_latencies]] {
+    foreach flop $flops {
+      lappend slow [lindex $flop 0]
+      lappend fast [lindex $flop 1]
+    }
+  }
+  set targets {}
+  foreach values [list $slow $fast] {
+    set sorted [lsort -real $values]
+    lappend targets [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+  }
+  return $targets
+}
+
+proc trim_leaves {targets round} {
+  lassign $targets slow_target fast_target
+  set block [ord::get_db_block]
+  set leaves [leaf_latencies]
+  set cells 0
+  set trimmed 0
+  dict for {net_name flops} $leaves {
+    set slow_latest [tcl::mathfunc::max {*}[lmap flop $flops {lindex $flop 0}]]
+    set fast_latest [tcl::mathfunc::max {*}[lmap flop $flops {lindex $flop 1}]]
+    set delay [expr {min($slow_target - $slow_latest, 2.0 * ($fast_target - $fast_latest))}]
+    if {$delay < 0.1} {
+      continue
+    }
+
+    # where the delay goes: the driving buffer's input, or the flops alone
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    set flops_only [expr {$driver ne "NULL" && [regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+        set flops_only 0
+      }
+    }
+    if {$flops_only} {
+      set pins [get_pins [clock_groups::plain "[[$driver getInst] getName]/A"]]
+    } else {
+      set pins [get_pins [lmap flop $flops {lindex $flop 2}]]
+    }
+    lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    while {$delay >= 0.1} {
+      set cell [expr {$delay >= 0.7 && $flops_only ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
+      set load_net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+      insert_buffer -buffer_cell $cell -net $load_net -load_pins $pins -location [list $x $y] \
+        -buffer_name leaf_trim_${round}_$cells -net_name leaf_trim_${round}_$cells
+      set delay [expr {$delay - ($cell eq "sg13g2_buf_4" ? 0.18 : 0.7)}]
+      incr cells
+    }
+    incr trimmed
+  }
+  puts [format "leaf trimming round %d: targets %.3f ns slow, %.3f ns fast, %d of %d leaf nets, %d cells" \
+    $round $slow_target $fast_target $trimmed [dict size $leaves] $cells]
+  return $cells
+}
