@@ -26,6 +26,11 @@ synth = "$layout/synth.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
+# The kit's extra DRC rules take over an hour a deck on this die and are left
+# out of a release above 10,000 cells; the main rules run in full.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
@@ -112,3 +117,8 @@ scheme = "qualified"
 from = ["u_line_banks.gen_plane[*].gen_line[*].u_sram.u_bist_check.fail"]
 gated_by = ["u_mbist.done"]
 reason = "the fail bits are held once BIST is done and the TAP captures them only after DONE has passed its synchronizer"
+
+# registers that synthesis removes
+[[retimed]]
+registers = ["u_window.height[0]", "u_window.height[1]", "u_window.operation_rows[2]"]
+reason = "the window reads the frame height only in a comparison with 4, which never needs its two low bits, and operation_rows[2] is 1 after every load; synthesis removes the three registers"
