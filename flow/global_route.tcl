@@ -104,9 +104,6 @@ global_route -start_incremental
 # found memory outputs over their 64 fF and memory inputs over the typical
 # corner's 0.48 ns edge (run B2), so slew and capacitance keep a margin here.
 repair_design -slew_margin 20 -cap_margin 25
-# Scan-data paths lost up to 0.1 ns of hold from here to the routed layout (run
-# B2). Where setup allows, hold is repaired with that much more margin first.
-repair_timing -hold -hold_margin 0.15
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
