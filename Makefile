@@ -94,12 +94,17 @@ test-flow-checks: $(BUILD)/3_2_detail_place.odb
 	tests/flow/run.sh
 
 # continuous integration: model, bench and mutants, the flow through
-# placement with its checks, and the early sign-off on the placed database
+# placement with its checks, the capture-mode check and the mutant proofs with
+# their self-tests, and the early sign-off on the placed database
 ci:
 	python3 -m pytest -q model/test_model.py
 	signoff run signoff/krems_fpf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) check-place check-floorplan test-floorplan test-flow-checks fourstate
+	tests/capture/run.sh
+	tests/mutants/run.sh
+	mkdir -p build && if SELFTEST=1 tests/mutants/run.sh > build/mutants_selftest.log 2>&1; then exit 1; fi; \
+	  grep -q "MUTANTS FAIL" build/mutants_selftest.log
 	signoff run signoff/krems_fpf.toml --early $(BUILD)/3_2_detail_place.odb --out build/signoff/early
 
 include flow/backend.mk

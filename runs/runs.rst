@@ -479,3 +479,18 @@ The clock tree is the same as in the trial of P9: mean insertion delay at the sl
 Project checks on this layout: the scan balance check passes (2,809 to 2,811 flops a group, chains of 702 or 703, no excluded flop on a chain, no chain ending on a synchronizer's first stage); the chain flush on ``final.v`` passes for all sixteen chains; the skew check on extracted parasitics fails at the slow corner in groups 0 (0.710 ns) and 3 (0.652 ns) and passes in groups 1 (0.585 ns) and 2 (0.544 ns) and at the fast corner (0.27 to 0.43 ns). A sign-off run on this layout was started; at the time of this record lock, design, bench, placement, antenna, equivalence (with ``scan_en`` at 0) and coverage had passed, and structure had failed on sixteen constant read-data bits and ten unread address and protection pins, which the register map leaves unused and which the configuration now lists with their reasons; with them, ``signoff run --only structure`` passes (7 of 7 items).
 
 Crossings failed in the first full runs because the configuration listed no crossing and did not relate ``clk`` and ``reg_clk``, which the plan times together. With the two clocks related and entries for the reset synchronizers, the direct resets of the test modes and of the shift phase counter, the TAP's ``trst_n``, the BIST DONE synchronizer and the fail bits that it qualifies, ``signoff run --only crossings`` passes on this layout (13 of 13 items). Those entries other than the synchronizer and reset schemes are taken on their written reasons and are not verified by the check.
+
+B2 sign-off: what the full run found
+------------------------------------
+
+A full ``signoff run`` of the func variant on B2 (started with the kit's extra DRC rules) gave these misses. Each led to a change in the stages of run B3, listed after it.
+
+- routing and lvs: one short between VDD and VSS, on Metal5 at (42.08, 14.97) um, which LVS saw as the two supplies on one net (``VDD to VSS on Metal5 at 42.080 14.965 um``). The lateral Metal5 straps were centred a row off the rails they were meant to follow, so the first VSS strap (13.12 to 15.12 um) overlapped the Metal5 pad of a VDD via stack on the rail at 15.12 um. The straps now sit on rails of their own net (offset 7.56 um), and ``flow/pdn_refresh.tcl`` rebuilds the grid on a placed database.
+- power and ir: the analysis stopped, because the parasitics named the memory pin diodes by the memory's hierarchical name (``u_sram/u_macro_A_BIST_BM[30]_diode``), which a SPEF reader takes for a pin of the memory. The same names left 1,250 nets partly without parasitics in the parasitics check. The diode names now hold no slash or bracket.
+- rtl: 120 registers of the window differed, all through three RTL registers that synthesis removes (two unread bits of the frame height, and a row bit that is 1 after every load). They are listed as retimed in the configuration.
+- electrical: 146 pins over the kit's slew limit at slow (worst 3.41 ns in a lane's compressor), a memory output over its 64 fF and memory inputs over the typical corner's 0.48 ns edge. Global route now repairs slew and capacitance with 20% and 25% margins.
+- clocks: the two phase flops on the clk pin's own net had no tree between, four clock pins were over 150 ps of slew at the typical corner, and 12 port registers were over 0.5 ns from the mean arrival in capture mode. The phase flops now hang behind a buffer of their own, and the leaf trimming of B3 lines up the early registers.
+- slack: setup -3.41 ns in func and capture at slow (1,850 endpoints), -1.48 ns in shift; hold -0.10 ns at slow and -0.09 ns at fast on scan-data paths (10 to 12 endpoints). A first hold repair with 0.15 ns of margin at global route, tried for B3, was followed by GRT-0232 (routing congestion too high) in the incremental route after the repair. The repair's own counts did not reach the log. The larger margin, which asks for a delay on nearly every short flop-to-flop scan-data input, is the likely cause, and it was dropped.
+- exceptions: passes, with a note that the capture-mode multicycle paths of the register port need the project's assertion. The testbench now checks, in scan mode, that no register-port input changes within two core cycles of a capture edge.
+
+The main DRC decks (front end, back end, wells) and three of the five extra decks found nothing. Lock, design, bench, structure, placement, grid, equiv, coverage, crossings, antenna, gatesim, macros, corners, constrained, sdc, exceptions and mutants passed, and size failed as listed in signoff/pending.
