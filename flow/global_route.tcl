@@ -97,19 +97,18 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # repair with routed wires
-# Slew, capacitance and hold are repaired from the routed parasitics, and only
-# the nets that the repair touched are routed again.
-global_route -start_incremental
-# Detailed routing added about a fifth to the estimated wire loads, and sign-off
-# found memory outputs over their 64 fF and memory inputs over the typical
-# corner's 0.48 ns edge (run B2), so slew and capacitance keep a margin here.
+# Slew, capacitance and hold are repaired from the routed parasitics, and the
+# block is then routed again in full. An incremental route of the touched nets
+# stopped with GRT-0232 (congestion too high) on the B3 database, with or
+# without -allow_congestion, although the route before the repair had none.
+# Sign-off of the routed B2 found memory outputs over their 64 fF and memory
+# inputs over the typical corner's 0.48 ns edge, so slew and capacitance keep a
+# margin here.
 repair_design -slew_margin 20 -cap_margin 25
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 detailed_placement
-# The incremental route stopped with GRT-0232 on the B3 database although the
-# full route before the repair had no overflow, so it may leave congestion,
-# which is counted below and left to the detailed router.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+grt::clear_route_guides
+global_route -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
 set repair_overflow 0
 if {[file exists $build/reports/congestion_repair.rpt]} {
   set handle [open $build/reports/congestion_repair.rpt]
