@@ -494,3 +494,39 @@ A full ``signoff run`` of the func variant on B2 (started with the kit's extra D
 - exceptions: passes, with a note that the capture-mode multicycle paths of the register port need the project's assertion. The testbench now checks, in scan mode, that no register-port input changes within two core cycles of a capture edge.
 
 The main DRC decks (front end, back end, wells) and three of the five extra decks found nothing. Lock, design, bench, structure, placement, grid, equiv, coverage, crossings, antenna, gatesim, macros, corners, constrained, sdc, exceptions and mutants passed, and size failed as listed in signoff/pending.
+
+B3: stages after placement on P10
+---------------------------------
+
+The P10 placement went through the changed stages of commit e420d4e and after (run at 8 threads, each stage started by hand with the Makefile's command). Scan stitching built the scan-enable tree in four levels (2,048, 256, 32 and 4 buffers) under the AND gate at the ``scan_en`` pin. The clock tree stage trims branches as before and then leaf nets in three rounds to targets of 4.012 ns at slow and 2.288 ns at fast (the 90th percentile of all flop latencies), with 3,501, 1,030 and 166 cells. A first trial that took the target from each round's own distribution and trimmed at the leaf buffer's input whatever it drove raised the late end instead (group 0 up to 4.79 ns) and was replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the clock tree (placement parasitics, slow)
+     - B2
+     - B3
+   * - mean clk insertion (ns)
+     - 3.65
+     - 3.99
+   * - skew in groups 0 to 3 (ns)
+     - 0.585, 0.580, 0.664, 0.964
+     - 0.354, 0.183, 0.449, 0.307
+   * - skew in groups 0 to 3 at fast (ns)
+     - 0.442, 0.533, 0.734, 0.836
+     - 0.447, 0.312, 0.645, 0.553
+   * - setup WNS / TNS before hold repair (ns)
+     - not recorded
+     - -1.458 / -149
+   * - setup WNS / TNS after hold repair (ns)
+     - -3.15 / -5,092
+     - -1.296 / -454
+   * - hold slow / fast after repair (ns)
+     - +0.056 / +0.049
+     - +0.069 / +0.042
+
+Group 2 stays over the limit at the fast corner: its latest flops are lane 2's solver (4.35 ns slow, 2.60 ns fast), a branch above the slow target that the trim cannot pull in, and its earliest are lane 0's store, held just under the slow target. The worst setup endpoints after the tree are ``scan_en`` into the four group gates' enables (-1.30 ns; the gates' clock arrives about 0.4 ns after the pin while the port budget counts from the 4.0 ns mean, and the enable crosses 2.5 mm from the west edge), window settings into the screen's entries (-1.06 ns), a lane solver's multiples into its plane term (-0.90 ns) and ``out_ready`` into the egress output registers (-0.88 ns).
+
+The grid of the CTS database was then rebuilt with the corrected lateral straps (``flow/pdn_refresh.tcl``, same 21 PDN-0110 warnings about vias at memory edges as at the floorplan). The placement does not depend on those straps: the CI run of commit 4ebd8f9, which builds the grid with the corrected straps from a clean checkout, gave the same slack as P10 at every step of placement.
+
+Global routing of B3 had no overflow (41.7% of resources, 13.56 m of wire) before the repair, with setup -2.13 ns and hold -0.98 ns slow, -0.95 ns fast from the routed parasitics. Twice, the incremental route after the repair stopped with ``GRT-0232 Routing congestion too high``, first with a hold repair at 0.15 ns of margin, then with 0.05 ns and ``-allow_congestion``. The stage now repairs and routes the whole block again. In that form each hold buffer triggers a reroute of the changed nets (seen in a stack trace of the running repair), and the stage had run for over an hour at the time of this record.
