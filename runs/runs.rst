@@ -380,7 +380,7 @@ The P9 database after global placement and repair held 997 ``rebuffer`` cells, 1
      - -0.02
      - -0.03
 
-The placed slack is now within the -0.43 ns target (5% of the period) at the slow corner in func, with scan flops, clock gates, 5% derates and uncertainty in. The stage takes about 20 minutes at 8 threads. The same trial with an incremental global placement ahead of legalization gave identical figures and was dropped. Cell area is 2.46 mm2 without the memories (56% of the core with them), and 204,461 instances are placed, the twelve memories among them.
+The placed slack is now within the -0.43 ns target (5% of the period) at the slow corner in func, with scan flops, clock gates, 5% derates and uncertainty in. The stage takes about 20 minutes at 8 threads. The same trial with an incremental global placement ahead of legalization gave identical figures and was dropped. Cell area is 2.46 mm2 without the memories (56% of the core with them), and 204,461 instances are placed, the twelve memories among them. The picture is ``runs/placed.png``.
 
 B1: first routed layout
 -----------------------
