@@ -77,8 +77,11 @@ check_placement -verbose
 
 # layer adjustments
 # Room is left on Metal2 and Metal3, where the detailed router works hardest.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# With 0.65 and 0.5 there, the route of B3 needed extra iterations to end
+# without overflow, and the incremental route after the repair then stopped
+# three times with GRT-0232 (congestion too high).
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 pin_access
@@ -97,18 +100,18 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # repair with routed wires
-# Slew, capacitance and hold are repaired from the routed parasitics, and the
-# block is then routed again in full. An incremental route of the touched nets
-# stopped with GRT-0232 (congestion too high) on the B3 database, with or
-# without -allow_congestion, although the route before the repair had none.
+# Slew, capacitance and hold are repaired from the routed parasitics, and only
+# the nets that the repair touched are routed again. Repairing without the
+# incremental mode rerouted the changed nets after every hold buffer and had
+# not ended after 70 minutes on the B3 database.
 # Sign-off of the routed B2 found memory outputs over their 64 fF and memory
 # inputs over the typical corner's 0.48 ns edge, so slew and capacitance keep a
 # margin here.
+global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 25
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 detailed_placement
-grt::clear_route_guides
-global_route -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
 set repair_overflow 0
 if {[file exists $build/reports/congestion_repair.rpt]} {
   set handle [open $build/reports/congestion_repair.rpt]
