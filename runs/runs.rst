@@ -146,6 +146,16 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router), 0 antennas
      - 2.67 before fill
      - 215,712 before fill
+   * - B3
+     - as P8 (RTL of commit dc01405)
+     - clock tree; global route with repair not yet through
+     - -1.30 after the tree
+     - -454 after the tree
+     - +0.069 slow, +0.042 fast after the tree
+     - 0 before the repair
+     - not run
+     - not run
+     - not run
 
 S1: one lane alone
 ------------------
@@ -529,4 +539,10 @@ Group 2 stays over the limit at the fast corner: its latest flops are lane 2's s
 
 The grid of the CTS database was then rebuilt with the corrected lateral straps (``flow/pdn_refresh.tcl``, same 21 PDN-0110 warnings about vias at memory edges as at the floorplan). The placement does not depend on those straps: the CI run of commit 4ebd8f9, which builds the grid with the corrected straps from a clean checkout, gave the same slack as P10 at every step of placement.
 
-Global routing of B3 had no overflow (41.7% of resources, 13.56 m of wire) before the repair, with setup -2.13 ns and hold -0.98 ns slow, -0.95 ns fast from the routed parasitics. Twice, the incremental route after the repair stopped with ``GRT-0232 Routing congestion too high``, first with a hold repair at 0.15 ns of margin, then with 0.05 ns and ``-allow_congestion``. The stage now repairs and routes the whole block again. In that form each hold buffer triggers a reroute of the changed nets (seen in a stack trace of the running repair), and the stage had run for over an hour at the time of this record.
+Global routing of B3 had no overflow (41.7% of resources, 13.56 m of wire) before the repair, with setup -2.13 ns and hold -0.98 ns slow, -0.95 ns fast from the routed parasitics. Three tries of the repair that follows failed:
+
+- the incremental route after the repair stopped with ``GRT-0232 Routing congestion too high``, with a hold repair at 0.15 ns of margin, and again at 0.05 ns with ``-allow_congestion``;
+- the repair outside the incremental mode rerouted the changed nets after every hold buffer (seen in a stack trace of the running repair) and was stopped after 70 minutes;
+- the incremental repair with a full route as fallback in a Tcl ``catch`` stopped at the same error, which the catch did not hold.
+
+The first route of B3 had needed extra iterations to end without overflow, with one congestion marker on the window's nets near the north memories, so the stage now leaves more room on Metal2 and Metal3 (adjustments 0.55 and 0.4 instead of 0.65 and 0.5). That run, detailed routing and sign-off of B3 had not finished at the time of this record.
