@@ -311,4 +311,4 @@ The planned size was about 32,000 cells with four lanes, with budgets of 5,500 c
      - 1,500
      - 1,364 (first synthesis)
 
-LANES is therefore 3, the least that meets the pixel rate, which gives 179,805 cells in the flow's synthesis (run P8) and 204,296 after placement (run P9). The planned size is corrected to that figure until the lanes shrink. It is above the specification's ceiling, so the size is an open item. The two changes that the solver's schedule allows are narrower numerator products and one solver shared by two lanes.
+LANES is therefore 3, the least that meets the pixel rate, which gives 179,805 cells in the flow's synthesis (run P8) and 204,449 after placement (run P10). The planned size is corrected to that figure until the lanes shrink. It is above the specification's ceiling, so the size is an open item. The two changes that the solver's schedule allows are narrower numerator products and one solver shared by two lanes.
