@@ -124,6 +124,12 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas -report_file $build/reports/antennas_global_route.rpt
 
+# After the antenna repair the router held no routes to estimate from
+# (EST-0005 on the B3 database), so the block is routed once more with its
+# diodes in place.
+grt::clear_route_guides
+global_route -allow_congestion -congestion_report_file $build/reports/congestion_final.rpt
+
 estimate_parasitics -global_routing
 report_design_area
 report_corners "after repair"
