@@ -148,11 +148,11 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 215,712 before fill
    * - B3
      - as P8 (RTL of commit dc01405)
-     - clock tree; global route with repair not yet through
-     - -1.30 after the tree
-     - -454 after the tree
-     - +0.069 slow, +0.042 fast after the tree
-     - 0 before the repair
+     - global route, repair (detailed routing under way)
+     - -1.19 at global route
+     - -267 at global route
+     - -0.18 slow, -0.10 fast at global route
+     - 0
      - not run
      - not run
      - not run
@@ -545,4 +545,22 @@ Global routing of B3 had no overflow (41.7% of resources, 13.56 m of wire) befor
 - the repair outside the incremental mode rerouted the changed nets after every hold buffer (seen in a stack trace of the running repair) and was stopped after 70 minutes;
 - the incremental repair with a full route as fallback in a Tcl ``catch`` stopped at the same error, which the catch did not hold.
 
-The first route of B3 had needed extra iterations to end without overflow, with one congestion marker on the window's nets near the north memories, so the stage now leaves more room on Metal2 and Metal3 (adjustments 0.55 and 0.4 instead of 0.65 and 0.5). That run, detailed routing and sign-off of B3 had not finished at the time of this record.
+The first route of B3 had needed extra iterations to end without overflow, with one congestion marker on the window's nets near the north memories, so the stage now leaves more room on Metal2 and Metal3 (adjustments 0.55 and 0.4 instead of 0.65 and 0.5). With that, the first route used 38.4% of the resources with no overflow, and the incremental route after the repair came through with none either. The antenna repair then left the router with no routes to estimate from (``EST-0005``), so the stage now routes the block once more after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B3 at global route (slow / fast)
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+   * - before the repair
+     - -2.13 / +2.61
+     - -338 / 0
+     - -0.98 / -0.95
+   * - after the repair
+     - -1.19 / +2.17
+     - -267 / 0
+     - -0.18 / -0.10
+
+Detailed routing, fill, the GDS and sign-off of B3 had not finished at the time of this record.
