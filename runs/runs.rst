@@ -148,14 +148,14 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 215,712 before fill
    * - B3
      - as P8 (RTL of commit dc01405)
-     - global route, repair (detailed routing under way)
-     - -1.19 at global route
-     - -267 at global route
-     - -0.18 slow, -0.10 fast at global route
+     - routed, fill, GDS
+     - -2.06
+     - -220
+     - -0.156 slow, -0.055 fast
      - 0
-     - not run
-     - not run
-     - not run
+     - 0 (router), 2 antenna nets
+     - 2.76 before fill
+     - 257,252 fill cells
 
 S1: one lane alone
 ------------------
@@ -563,4 +563,22 @@ The first route of B3 had needed extra iterations to end without overflow, with 
      - -267 / 0
      - -0.18 / -0.10
 
-Detailed routing, fill, the GDS and sign-off of B3 had not finished at the time of this record.
+Detailed routing went from 23,717 violations after the first pass to none, and the antenna rounds after it left 2 nets over the rule (from 105 at the first check). Fill placed 257,252 cells, and the GDS streamed with no orphan cell. Cell area with the memories is 3,717,900 um2 (60% of the core). The picture is ``runs/routed.png``. Figures from the final stage's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, extracted
+     - setup WNS / TNS (ns)
+     - hold WNS / TNS (ns)
+   * - B2, slow
+     - -3.06 / -1,220
+     - -0.13
+   * - B3, slow
+     - -2.06 / -220
+     - -0.156 / -0.3
+   * - B3, fast
+     - +1.79 / 0
+     - -0.055 / -0.2
+
+The sign-off run, the skew check and the chain flush on B3 had not been run at the time of this record; the scan balance and skew checks were started just before it.
