@@ -581,4 +581,4 @@ Detailed routing went from 23,717 violations after the first pass to none, and t
      - +1.79 / 0
      - -0.055 / -0.2
 
-The sign-off run, the skew check and the chain flush on B3 had not been run at the time of this record; the scan balance and skew checks were started just before it.
+On B3 the scan balance check passes. The skew check on extracted parasitics fails at the slow corner in groups 0 (0.866 ns) and 3 (0.788 ns) and passes in groups 1 (0.462 ns) and 2 (0.583 ns) and at the fast corner (0.137 to 0.286 ns): routing moved the slow-corner latencies by up to 0.6 ns against the placement estimate that the trimming used, so the trim has to be judged on routed or global-route parasitics. The sign-off run and the chain flush on B3 have not been run.
