@@ -360,12 +360,16 @@ The MBIST status register captures [0] DONE, [1] FAIL (any memory), [13:2] FAIL 
 Scan
 ~~~~
 
-With SCAN_MODE held in the instruction register, every flop except the TAP's own and the shift phase counter is part of one of sixteen scan chains (``scan_in[k]`` to ``scan_out[k]``), four for each of four shift groups. The chain definitions are a hand-off file written at scan insertion (``scan_chains.txt`` beside the final database), with each chain's ports, group, length and flops in shift order, and the flops kept off the chains with their reasons. Protocol:
+With SCAN_MODE held in the instruction register, every flop except the TAP's own, the shift phase counter and the shift enable register is part of one of sixteen scan chains (``scan_in[k]`` to ``scan_out[k]``), four for each of four shift groups. The chain definitions are a hand-off file written at scan insertion (``scan_chains.txt`` beside the final database), with each chain's ports, group, length and flops in shift order, and the flops kept off the chains with their reasons.
 
-1. Hold ``rst_n`` and ``reg_rst_n`` low; load SCAN_MODE. Both reset synchronizers are bypassed while the test mode is on, so the resets act directly on the flops.
-2. Release both resets, raise ``scan_en``. Chain group g shifts on core cycles 4n + g only, so each chain shifts once every four core cycles, one quarter of the flops on any edge.
-3. For capture, lower ``scan_en``; all groups take one common core edge.
+``scan_en`` is sampled on every rising core edge into the shift enable register, which drives both the group gates and the scan enable of every scan flop. A value of ``scan_en`` sampled at core edge k therefore acts at edge k + 1: the flops shift or capture at edge k + 1 according to ``scan_en`` before edge k. Protocol:
+
+1. Hold ``rst_n`` and ``reg_rst_n`` low; load SCAN_MODE. Both reset synchronizers are bypassed while the test mode is on, so the resets act directly on the flops. The reset also clears the shift enable register and the phase counter.
+2. Release both resets and raise ``scan_en`` ahead of core edge k. Edge k still clocks every group with the scan enables low (a capture whose result is shifted out unread); from edge k + 1 on, chain group g shifts on core cycles 4n + g only (the phase counter counts from the release of ``rst_n``), so each chain shifts once every four core cycles, one quarter of the flops on any edge.
+3. For capture, lower ``scan_en`` ahead of one core edge c and raise it again before edge c + 1: edge c is the last shift edge (group c mod 4), edge c + 1 clocks all groups with the scan enables low (the common capture edge), and shifting resumes at edge c + 2. ``scan_en`` low for n sampled edges gives n capture edges.
 4. To leave, hold ``rst_n`` and ``reg_rst_n`` low, load IDCODE or BYPASS, and release both. The register port then runs on ``reg_clk`` again from its reset values, so no scanned value survives in a register or an AXI response.
+
+The register is there because the group gates sit at the ``clk`` pin, about 3.6 ns ahead of the tree's mean arrival at the flops; ``scan_en`` from the west edge straight into the gates missed its capture-mode budget by 1.3 ns after the tree (runs record B3). The register sits on the core tree at its mean arrival, so both its input from the pin and its outputs to the gates and the scan enable tree are ordinary single-cycle paths.
 
 While the test mode is on, the register-port flops are clocked by the group-0 clock instead of ``reg_clk``.
 

@@ -24,10 +24,29 @@ module krems_clocking (
     end
   end
 
+  // shift enable register
+  // scan_en is sampled once, on the core tree, and this one register drives
+  // both the group gate enables and (after scan insertion) the scan enable of
+  // every scan flop, so that shift and capture change on one common edge. A
+  // gate sits at the clk pin, 3.6 ns ahead of the tree's mean; scan_en from
+  // the west edge straight into the gates missed the capture-mode budget by
+  // 1.3 ns after the tree (runs record B3), which the register closes. The
+  // enable takes effect one core cycle after scan_en is sampled. Like the
+  // phase counter, it stays out of the scan chains and is reset from the pin.
+  logic shift_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_enable <= 1'b0;
+    end else begin
+      shift_enable <= test_mode && scan_en;
+    end
+  end
+
   // group clock gates
   logic shifting;
 
-  assign shifting = test_mode && scan_en;
+  assign shifting = shift_enable;
 
   for (genvar g = 0; g < 4; g++) begin : gen_group
     logic enable;
