@@ -9,6 +9,9 @@ set_case_analysis 0 [tap_select test_mode]
 set_case_analysis 0 [tap_select mbist_select]
 # scan enable held low
 set_case_analysis 0 [get_ports scan_en]
+# The shift enable register is reset low and samples scan_en and test_mode,
+# both held low here, so it stays low.
+set_case_analysis 0 [shift_enable_pin]
 
 # test_mode already selects reg_clk at the register-port clock mux. The clk arc
 # of the mux is disabled as well, because check_setup ignores the select.

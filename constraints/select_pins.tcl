@@ -6,3 +6,12 @@ proc tap_select {name} {
   }
   return $pins
 }
+
+# output pin of the shift enable register
+proc shift_enable_pin {} {
+  set pins [get_pins -hierarchical *u_clocking*shift_enable*/Q]
+  if {[llength $pins] != 1} {
+    error "shift_enable_pin: expected one register, found [llength $pins]"
+  }
+  return $pins
+}

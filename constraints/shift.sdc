@@ -9,6 +9,9 @@ set_case_analysis 1 [tap_select test_mode]
 set_case_analysis 0 [tap_select mbist_select]
 # shifting, so each group gate opens on one core edge in four
 set_case_analysis 1 [get_ports scan_en]
+# The shift enable register holds the sampled scan_en. It is 1 on every shift
+# edge, and the edges where it changes are those of capture mode.
+set_case_analysis 1 [shift_enable_pin]
 
 # test_mode already selects the group-0 clock at the register-port clock mux.
 # The reg_clk arc of the mux is disabled as well, because check_setup ignores the select.

@@ -9,11 +9,14 @@ set block [ord::get_db_block]
 # phase counter
 # The two phase flops sit on the clk pin's own net beside the group gates. Left
 # on the tree, they would be balanced against the gated branches through some
-# fifty delay buffers, so they are taken off it and put back afterwards.
+# fifty delay buffers, so they are taken off it and put back afterwards. The
+# shift enable register stays on the tree and is balanced with the flops it
+# drives, so that its scan enable paths get no hold repair.
 set clock_net [[$block findBTerm clk] getNet]
 set held {}
 foreach iterm [$clock_net getITerms] {
-  if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+  set inst [$iterm getInst]
+  if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]] && ![string match *shift_enable* [$inst getName]]} {
     lappend held $iterm
     $iterm disconnect
   }

@@ -99,6 +99,23 @@ if {[file exists $build/reports/congestion.rpt]} {
 estimate_parasitics -global_routing
 report_corners "global route"
 
+# leaf trimming on routed wires
+# The tree stage trims leaves from placement parasitics, and routing moved them
+# apart again (B3 after routing: groups 0 and 3 spread by 0.87 and 0.79 ns at
+# the slow corner). The early leaves are trimmed once more from the global
+# routes, each round routed before the next is measured.
+source flow/clock_groups.tcl
+source flow/skew_trim.tcl
+set leaf_targets [leaf_targets 0.9]
+foreach round {1 2} {
+  global_route -start_incremental
+  trim_leaves $leaf_targets route_$round
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+report_corners "after leaf trimming"
+
 # repair with routed wires
 # Slew, capacitance and hold are repaired from the routed parasitics, and only
 # the nets that the repair touched are routed again. Repairing without the

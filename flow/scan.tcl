@@ -1,9 +1,11 @@
 source flow/setup.tcl
 load_stage 2_3_pins
 
-# The tap's own registers run on tck and the shift phase counter must keep
-# counting while the chains shift, so both stay plain flops.
-set kept [concat [get_cells -hierarchical *u_tap*] [get_cells -hierarchical *u_clocking*phase*]]
+# The tap's own registers run on tck, and the shift phase counter and the shift
+# enable register must keep their state while the chains shift, so all stay
+# plain flops.
+set kept [concat [get_cells -hierarchical *u_tap*] [get_cells -hierarchical *u_clocking*phase*] \
+  [get_cells -hierarchical *u_clocking*shift_enable*]]
 set_dont_touch $kept
 
 # Scan flops go in before the power grid, because scan_replace fails on a

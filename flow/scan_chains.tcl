@@ -106,6 +106,9 @@ foreach inst [$block getInsts] {
       lappend exclusions $name "TAP register on tck, which must hold its instruction while the chains shift"
     } elseif {[regexp {u_clocking.*phase} $name]} {
       lappend exclusions $name "shift phase counter, which opens the group gates in turn while the chains shift"
+    } elseif {[regexp {u_clocking.*shift_enable} $name]} {
+      lappend exclusions $name "shift enable register, which drives the group gates and the scan enables while the chains shift"
+      set shift_enable_flop $inst
     } else {
       error "flop $name ($master) has no scan twin and no reason to stay out of the chains"
     }
@@ -290,22 +293,27 @@ foreach group $groups {
 }
 
 # scan enable
-# The flops shift only while the tap holds the test mode, so that a stray
-# scan_en never reaches the functional path.
-set test_mode_net [$block findNet [get_full_name [get_nets -of_objects [tap_select test_mode]]]]
-set scan_en_net [[$block findBTerm scan_en] getNet]
-set and_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_2] scan_enable_gate]
+# The shift enable register (scan_en and test mode, sampled on the core tree)
+# drives the scan enables through a buffer of its own, so that its loads at the
+# group gates stay on a short net.
+if {![info exists shift_enable_flop]} {
+  error "no shift enable register among the plain flops"
+}
+set shift_enable_net [net_of [$shift_enable_flop findITerm Q]]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] scan_enable_root]
 set scan_enable [odb::dbNet_create $block scan_enable]
-[$and_gate findITerm A] connect $scan_en_net
-[$and_gate findITerm B] connect $test_mode_net
-[$and_gate findITerm X] connect $scan_enable
-set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
-$and_gate setLocation [$pin_box xMax] [$pin_box yMin]
-$and_gate setPlacementStatus PLACED
+[$root_buffer findITerm A] connect $shift_enable_net
+[$root_buffer findITerm X] connect $scan_enable
+lassign [$shift_enable_flop getLocation] x y
+$root_buffer setLocation $x $y
+$root_buffer setPlacementStatus PLACED
 
 # port buffers
+# Names hold no bracket: the skew check's parasitics of B3 did not match the
+# scan_in[k]_buffer nets.
 proc port_buffer {port_name} {
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] "${port_name}_buffer"]
+  regsub -all {[^A-Za-z0-9_]} "${port_name}_buffer" _ name
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] $name]
   set box [[lindex [[$::block findBTerm $port_name] getBPins] 0] getBBox]
   $buffer setLocation [$box xMax] [$box yMin]
   $buffer setPlacementStatus PLACED
@@ -329,7 +337,8 @@ foreach chain $chains {
     [$inst findITerm SCD] connect $previous
     set previous [net_of [$inst findITerm Q]]
     if {$previous eq ""} {
-      set previous [odb::dbNet_create $block "${name}_scan"]
+      regsub -all {[^A-Za-z0-9_]} "${name}_scan" _ net_name
+      set previous [odb::dbNet_create $block $net_name]
       [$inst findITerm Q] connect $previous
     }
   }

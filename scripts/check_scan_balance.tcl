@@ -220,7 +220,7 @@ dict for {index chain} $chains {
   }
 }
 check connection [expr {$broken eq {}}] "[llength $broken] breaks [lrange $broken 0 2]"
-check scan_enable [expr {[dict size $enables] == 1 && [dict keys $enables] ne {{}}}] \
+check scan_enable [expr {[dict size $enables] == 1 && [string match "inst *u_clocking*shift_enable*" [lindex [dict keys $enables] 0]]}] \
   "scan enables come from [dict keys $enables]"
 
 finish

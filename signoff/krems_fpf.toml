@@ -50,9 +50,10 @@ sdc = ["constraints/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
-# scan ports stand in the rtl with outputs tied low and are stitched at scan insertion
+# scan ports stand in the rtl with outputs tied low and are stitched at scan insertion;
+# the scan enables come from a register, so functional mode holds them at its value
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "*/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the rtl ties scan_out low"
