@@ -11,8 +11,10 @@ set route_args [list -output_drc $build/reports/route_drc.rpt -output_maze $buil
 detailed_route {*}$route_args
 
 # antennas left by the router
-# Each repair reroutes the changed nets from the start, so there are at most two rounds.
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+# Each repair reroutes the changed nets from the start. Two rounds left two
+# input port nets of B3 over the limit (105, 5, then 2 nets), so there are at
+# most three.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
   detailed_route {*}$route_args
 }
