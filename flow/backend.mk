@@ -6,13 +6,14 @@ SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # the memory's bit cells are empty in its own GDS
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: scan-chains cts global-route detailed-route fill final gds check-scan-balance check-skew test-scan test-skew flush
+.PHONY: scan-chains cts global-route detailed-route fill eco final gds check-scan-balance check-skew test-scan test-skew flush
 
 scan-chains: $(BUILD)/3_3_scan_chains.odb
 cts: $(BUILD)/4_1_cts.odb
 global-route: $(BUILD)/5_1_global_route.odb
 detailed-route: $(BUILD)/5_2_detailed_route.odb
 fill: $(BUILD)/6_1_fill.odb
+eco: $(BUILD)/6_2_eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # stages after detailed placement
@@ -31,7 +32,16 @@ $(BUILD)/5_2_detailed_route.odb: flow/detail_route.tcl $(BUILD)/5_1_global_route
 $(BUILD)/6_1_fill.odb: flow/fill.tcl $(BUILD)/5_2_detailed_route.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
-$(BUILD)/final.odb: flow/final.tcl $(BUILD)/6_1_fill.odb $(STAGE_INPUTS)
+# ECO on the routed block
+# The repair reads parasitics extracted from the filled block, which the
+# extraction writes in a session of its own.
+$(BUILD)/6_1_fill.spef: flow/extract.tcl $(BUILD)/6_1_fill.odb $(STAGE_INPUTS)
+	mkdir -p $(BUILD)/logs && STAGE=6_1_fill $(OPENROAD) -log $(BUILD)/logs/6_1_extract.log $< > /dev/null
+
+$(BUILD)/6_2_eco.odb: flow/eco.tcl $(BUILD)/6_1_fill.odb $(BUILD)/6_1_fill.spef $(STAGE_INPUTS)
+	$(RUN_STAGE)
+
+$(BUILD)/final.odb: flow/final.tcl $(BUILD)/6_2_eco.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
 $(BUILD)/final.def: $(BUILD)/final.odb

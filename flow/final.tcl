@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/report_corners.tcl
-load_stage 6_1_fill
+load_stage 6_2_eco
 set_propagated_clock [all_clocks]
 
 global_connect

@@ -1,0 +1,82 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/report_corners.tcl
+load_stage 6_1_fill
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_1_fill.spef
+}
+report_corners "before the ECO"
+
+set block [ord::get_db_block]
+remove_fillers
+
+# every cell's master, place and nets before the repair
+proc signature {inst} {
+  set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+  return [list [$inst getMaster] {*}[$inst getLocation] $nets]
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [signature $inst]
+}
+
+# repair on extracted wires
+# Setup is repaired by sizing and pin swaps alone, so that no net gains a
+# buffer that the router must fit between routed wires. Hold misses get delay
+# cells. Both repairs work from the extraction of the routed block.
+global_route -start_incremental
+repair_timing -setup -sequence sizeup,swap -setup_margin 0.0 -skip_last_gasp -max_passes 3
+repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The wires of every net at a new, resized, moved or swapped cell are removed,
+# so that the router connects them afresh.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $locked] cells kept in place, [dict size $touched] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+
+detailed_route -output_drc $build/reports/eco_route_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/antennas_eco.rpt
+if {![design_is_routed]} {
+  error "nets are left unrouted after the ECO"
+}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+report_design_area
+write_db $build/6_2_eco.odb
