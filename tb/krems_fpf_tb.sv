@@ -737,9 +737,16 @@ module krems_fpf_tb;
     axi_input_cycle = cycle;
   end
 
+  // shift enable as the block registers it
+  // scan_en acts one edge after it is sampled, so a capture edge is the edge after one that sampled
+  // scan_en low, or the first edge after rst_n, which clears the register.
+  logic shift_enable = 1'b0;
+
+  always @(negedge rst_n) shift_enable = 1'b0;
+
   always @(posedge clk) begin
     if (scan_mode_loaded) begin
-      if (!scan_en && cycle - axi_input_cycle < 3)
+      if (!shift_enable && cycle - axi_input_cycle < 3)
         report_error($sformatf("capture check: an s_axi input changed less than %0d clk cycles before a capture edge",
                                cycle - axi_input_cycle));
       if (write_busy || read_busy || write_request || read_request)
@@ -747,6 +754,7 @@ module krems_fpf_tb;
       if (axi_defined)
         report_error("capture check: the s_axi outputs are judged while SCAN_MODE is loaded");
     end
+    shift_enable = rst_n && scan_en;
   end
 
   task automatic tap_dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
@@ -1462,7 +1470,8 @@ module krems_fpf_tb;
     start_up(0);
     write_register(GRAD_THRESH, 32'h1234, 4'hF, 1'b0);
 
-    // +capture_glitch[=N] moves s_axi_wdata[0] N cycles before the capture edge, to show the capture check failing
+    // +capture_glitch[=N] moves s_axi_wdata[0] N cycles before the first capture edge, to show the capture check
+    // failing
     glitch_lead = $test$plusargs("capture_glitch") ? 1 : 0;
     void'($value$plusargs("capture_glitch=%d", glitch_lead));
 
@@ -1489,21 +1498,28 @@ module krems_fpf_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
     scan_en = 1'b1;
+
+    // Counted in clk cycles from here, scan_en falls in cycle 401 and the capture edges are 403 and 404, so
+    // the glitch counts back from 403.
     if (glitch_lead > 0) begin
       fork
         begin
-          repeat (402 - glitch_lead) @(negedge clk);
+          repeat (403 - glitch_lead) @(negedge clk);
           s_axi_wdata[0] = ~s_axi_wdata[0];
         end
       join_none
     end
+
+    // The edge after the rise of scan_en still captures, so the power window opens one cycle later.
+    @(negedge clk);
     $display("FIGURE power_start_ns %0.1f", $realtime);
     repeat (400) begin
       @(negedge clk);
       scan_in = 16'($urandom);
     end
     $display("FIGURE power_end_ns %0.1f", $realtime);
-    @(negedge clk);
+
+    // two capture edges
     scan_en = 1'b0;
     @(negedge clk);
     @(negedge clk);
@@ -1521,8 +1537,7 @@ module krems_fpf_tb;
       scan_in = 16'($urandom);
     end
     scan_en = 1'b0;
-    @(negedge clk);
-    @(negedge clk);
+    repeat (3) @(negedge clk);
     rst_n = 1'b0;
     scan_in = '0;
 
