@@ -52,6 +52,7 @@ module clocking_tb;
   int          edges [4];
   int          cycle = 0;
   int          last_cycle [4];
+  int          release_cycle = 0;
   logic [15:0] reg_sampled;
   int          reg_edges = 0;
 
@@ -135,9 +136,18 @@ module clocking_tb;
     #1ns;
     check("core reset acts at once in test mode", !core_rst_n);
     rst_n = 1'b1;
+    release_cycle = cycle;
+
+    // entering shift
+    // The edge that samples scan_en high still clocks every group.
+    scan_en = 1'b1;
+    clear_edges();
+    @(negedge clk);
+    check($sformatf("edge that samples scan_en high clocks every group, %0d %0d %0d %0d", edges[0], edges[1],
+                    edges[2], edges[3]),
+          edges[0] == 1 && edges[1] == 1 && edges[2] == 1 && edges[3] == 1);
 
     // shift, one group an edge in turn
-    scan_en = 1'b1;
     clear_edges();
     repeat (40) begin
       @(negedge clk);
@@ -145,37 +155,53 @@ module clocking_tb;
         if (last_cycle[g] == cycle - 1) begin
           check($sformatf("group %0d shifts alone", g), (last_cycle[(g + 1) % 4] != cycle - 1)
                 && (last_cycle[(g + 2) % 4] != cycle - 1) && (last_cycle[(g + 3) % 4] != cycle - 1));
+          check($sformatf("group %0d shifts on cycle %0d after release", g, cycle - 1 - release_cycle),
+                (cycle - 1 - release_cycle) % 4 == g);
           check($sformatf("group %0d samples like a plain flop in shift", g), sampled[g] == reference);
         end
       end
     end
     check($sformatf("every group shifts once in four edges, %0d %0d %0d %0d", edges[0], edges[1], edges[2], edges[3]),
           edges[0] == 10 && edges[1] == 10 && edges[2] == 10 && edges[3] == 10);
-    check($sformatf("group order, last edges %0d %0d %0d %0d", last_cycle[0], last_cycle[1], last_cycle[2],
-                    last_cycle[3]),
-          last_cycle[1] == last_cycle[0] + 1 && last_cycle[2] == last_cycle[0] + 2 && last_cycle[3] == last_cycle[0] + 3
-          || last_cycle[0] == last_cycle[3] + 1 && last_cycle[1] == last_cycle[3] + 2 && last_cycle[2] == last_cycle[3] + 3
-          || last_cycle[3] == last_cycle[2] + 1 && last_cycle[0] == last_cycle[2] + 2 && last_cycle[1] == last_cycle[2] + 3
-          || last_cycle[2] == last_cycle[1] + 1 && last_cycle[3] == last_cycle[1] + 2 && last_cycle[0] == last_cycle[1] + 3);
     check($sformatf("register clock is group 0 in test mode, %0d edges", reg_edges), reg_edges == edges[0]);
     check("register flops sample like group 0", reg_sampled == sampled[0]);
 
     // capture, one common edge
-    @(negedge clk);
+    // The edge that samples scan_en low still shifts, the next one clocks every group, and shifting resumes on
+    // the edge after that.
     scan_en = 1'b0;
     clear_edges();
     @(negedge clk);
-    check("capture clocks every group", edges[0] == 1 && edges[1] == 1 && edges[2] == 1 && edges[3] == 1);
+    check($sformatf("edge that samples scan_en low shifts group %0d alone", (cycle - 1 - release_cycle) % 4),
+          edges[(cycle - 1 - release_cycle) % 4] == 1 && edges[0] + edges[1] + edges[2] + edges[3] == 1);
     scan_en = 1'b1;
-
-    // shift order from the release of rst_n
-    rst_n = 1'b0;
+    clear_edges();
     @(negedge clk);
+    check("capture clocks every group", edges[0] == 1 && edges[1] == 1 && edges[2] == 1 && edges[3] == 1);
+    clear_edges();
+    @(negedge clk);
+    check($sformatf("shift resumes with group %0d alone", (cycle - 1 - release_cycle) % 4),
+          edges[(cycle - 1 - release_cycle) % 4] == 1 && edges[0] + edges[1] + edges[2] + edges[3] == 1);
+
+    // reset clears the shift enable
+    // scan_en stays high throughout, so only the reset can open every gate.
+    rst_n = 1'b0;
+    clear_edges();
+    repeat (2) @(negedge clk);
+    check($sformatf("every group runs in reset, %0d %0d %0d %0d", edges[0], edges[1], edges[2], edges[3]),
+          edges[0] == 2 && edges[1] == 2 && edges[2] == 2 && edges[3] == 2);
     clear_edges();
     rst_n = 1'b1;
-    for (int c = 0; c < 8; c++) begin
+    @(negedge clk);
+    check("first edge after release clocks every group",
+          edges[0] == 1 && edges[1] == 1 && edges[2] == 1 && edges[3] == 1);
+
+    // shift order from the release of rst_n
+    for (int c = 1; c < 9; c++) begin
+      clear_edges();
       @(negedge clk);
-      check($sformatf("cycle %0d after release shifts group %0d", c, c % 4), edges[c % 4] == c / 4 + 1);
+      check($sformatf("cycle %0d after release shifts group %0d alone", c, c % 4),
+            edges[c % 4] == 1 && edges[0] + edges[1] + edges[2] + edges[3] == 1);
     end
 
     if (errors == 0) begin
