@@ -163,6 +163,10 @@ module flush_tb;
     reg_rst_n = 1'b1;
     repeat (4) @(negedge clk);
     scan_en = 1'b1;
+
+    // The edge that samples scan_en still captures, so the first period starts one cycle later and each
+    // period then holds one shift edge of every group.
+    @(negedge clk);
     random_state = 32'h2545F491;
     for (period = 0; period < longest + 40; period = period + 1) begin
       for (chain = 0; chain < 16; chain = chain + 1) begin
