@@ -1470,8 +1470,7 @@ module krems_fpf_tb;
     start_up(0);
     write_register(GRAD_THRESH, 32'h1234, 4'hF, 1'b0);
 
-    // +capture_glitch[=N] moves s_axi_wdata[0] N cycles before the first capture edge, to show the capture check
-    // failing
+    // +capture_glitch[=N] moves s_axi_wdata[0] N cycles before the first capture edge, so the capture check fails
     glitch_lead = $test$plusargs("capture_glitch") ? 1 : 0;
     void'($value$plusargs("capture_glitch=%d", glitch_lead));
 
