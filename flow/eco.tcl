@@ -23,10 +23,15 @@ foreach inst [$block getInsts] {
 }
 
 # repair on extracted wires
-# Setup is repaired by sizing and pin swaps alone, so that no net gains a
-# buffer that the router must fit between routed wires. Hold misses get delay
-# cells. Both repairs work from the extraction of the routed block.
+# Slow memory inputs get their buffers, and slew and capacitance are repaired
+# with the margins of global route (B3 kept three compressor pins over the
+# kit's slew limit at sign-off). Setup is repaired by sizing and pin swaps
+# alone, so that few new cells must fit between routed wires. Hold misses get
+# delay cells. Every repair works from the extraction of the routed block.
+source flow/memory_inputs.tcl
 global_route -start_incremental
+buffer_memory_inputs eco
+repair_design -slew_margin 20 -cap_margin 25
 repair_timing -setup -sequence sizeup,swap -setup_margin 0.0 -skip_last_gasp -max_passes 3
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations
 

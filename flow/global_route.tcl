@@ -124,7 +124,9 @@ report_corners "after leaf trimming"
 # Sign-off of the routed B2 found memory outputs over their 64 fF and memory
 # inputs over the typical corner's 0.48 ns edge, so slew and capacitance keep a
 # margin here.
+source flow/memory_inputs.tcl
 global_route -start_incremental
+buffer_memory_inputs route
 repair_design -slew_margin 20 -cap_margin 25
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 detailed_placement

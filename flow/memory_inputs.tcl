@@ -1,0 +1,39 @@
+# memory input edges
+# Sign-off holds every memory input to the typical view's 0.476 ns edge, which
+# it scales to 0.595 ns at the slow corner and 0.38 ns at the fast one, while
+# the slow and fast views carry no such limit. On routed B3, 59 data inputs were
+# over it at slow (up to 0.85 ns, against 0.77 ns from the flow's extraction).
+# A memory input net whose edge at a memory pin is over 0.45 ns gets a buffer
+# beside the memory's pins, which then drives only the short stub.
+proc buffer_memory_inputs {label} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach memory [$block getInsts] {
+    if {![[$memory getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$memory getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [string map {\\ {}} "[$memory getName]/[[$iterm getMTerm] getName]"]]
+      if {[get_property $pin slew_max] > 0.45} {
+        dict lappend loads [$net getName] $iterm
+      }
+    }
+  }
+
+  set count 0
+  dict for {net_name iterms} $loads {
+    set pins [get_pins [lmap iterm $iterms {string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
+    set box [[lindex $iterms 0] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+      -load_pins $pins -location [list $x $y] -buffer_name memory_input_${label}_$count -net_name memory_input_${label}_$count
+    incr count
+  }
+  puts "memory inputs: $count nets buffered at the memory pins"
+  return $count
+}
