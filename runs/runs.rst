@@ -582,3 +582,45 @@ Detailed routing went from 23,717 violations after the first pass to none, and t
      - -0.055 / -0.2
 
 On B3 the scan balance check passes. The skew check on extracted parasitics fails at the slow corner in groups 0 (0.866 ns) and 3 (0.788 ns) and passes in groups 1 (0.462 ns) and 2 (0.583 ns) and at the fast corner (0.137 to 0.286 ns): routing moved the slow-corner latencies by up to 0.6 ns against the placement estimate that the trimming used, so the trim has to be judged on routed or global-route parasitics. The sign-off run and the chain flush on B3 have not been run.
+
+B3 sign-off: what the full run found
+------------------------------------
+
+A full ``signoff run`` of the func variant on B3 (``build/signoff/b3_func``, 8 jobs, 50 minutes) was started from the working tree while the constraints for the registered shift enable of the next RTL were being committed, so its timing, crossings, power and IR checks stopped on ``shift_enable_pin: expected one register, found 0``, a register that B3 does not have. Those checks were run again on B3 from a checkout of commit 3437ae7, whose constraints match it (``--only crossings,power,ir,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,corners``, ``build/signoff/b3_timing``). The shift variant was not run on B3.
+
+Passed: lock, design, bench, structure, equiv (scan_en at 0), coverage (99.40% lines, 99.36% branches), placement, grid, gatesim, mutants, macros, faults, crossings (13 of 13 items), sdc, constrained, exceptions, corners, and the kit's main DRC decks (the extra rules are off above 10,000 cells, and density was not checked). Routing (0 router violations) and LVS passed every item of their own; they and rtl failed only because their pending rows from B2 had nothing left under them, and those rows are gone. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - B3 at sign-off
+     - change for the next layout (B4)
+   * - antenna
+     - ``in_phase1[9]`` and ``in_phase2[9]`` on Metal2 at their hold cells (ratio 438.6 and 402.8, at most 200)
+     - up to three antenna rounds after detailed routing instead of two
+   * - power, ir
+     - no result: ``the parasitics do not fit the layout (net scan_out\[8\]_buffer not found)``
+     - scan port buffers and chain nets without brackets in their names
+   * - parasitics
+     - 64 of 217,616 nets partly without parasitics, the scan port nets
+     - same names
+   * - slack
+     - setup -2.497 ns at slow in func, capture and mbist (``out_ready`` into ``u_egress.out_amplitude[10]``, 1,481 endpoints in func, TNS -670 ns), -1.653 ns in shift (the screen's ``fresh_copy`` into ``column_yz``); hold -0.138 ns at slow (``in_depth[12]`` into the ingress buffer), -0.068 ns in shift (memory data input)
+     - ECO stage on the routed database: sizing and pin swaps for setup, hold cells, from the extraction of the routed block
+   * - electrical
+     - 59 memory inputs over the 0.595 ns edge that sign-off derives at slow from the typical view's 0.476 ns (worst ``A_DIN[23]`` 0.846 ns), 4 at typical, 2 at fast; three compressor pins at 2.69 ns against 2.51 ns; 105 ports that meet logic with no buffer
+     - a buffer at the memory pins of every input net over 0.45 ns, at global route and in the ECO; slew repair in the ECO; a buffer at every data port in the ECO
+   * - clocks
+     - capture-mode port registers up to 0.594 ns from the mean arrival (9 over 0.5 ns), 3 in func at 0.538 ns; 6 clock pins at 215 ps at typical against 150 ps
+     - leaf trimming again at global route
+   * - size
+     - 169,319 cells with buffers and ties aside, against 96,000
+     - none (open)
+   * - goals, record
+     - no period figure in the first run; ``runs/signoff.csv`` has no row yet
+     - the record is written once a full run of the final layout passes its checks
+
+The worst path at slow is the ready input of the output port, whose budget starts at the tree's mean arrival plus 3.8 ns: it passes a 0.7 ns hold cell at the pin and then a fanout tree of ``sg13g2_buf_1`` (slews up to 0.80 ns) into the 64 output registers, 6.3 ns of data path against 4.7 ns. The ECO stage, tried on this database before detailed routing, took the flow's setup figure from -1.98 to -0.60 ns by sizing up 346 cells and swapping pins on 283, and hold from -0.228 to +0.031 ns with 24 delay cells.
+
+The chain flush on the B3 netlist passes (``FLUSH PASS: 16 chains, each bit out exactly its chain length later``, run with the flush testbench of commit 3437ae7, which matches B3's combinational shift enable).
