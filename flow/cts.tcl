@@ -6,17 +6,18 @@ load_stage 3_3_scan_chains
 
 set block [ord::get_db_block]
 
-# phase counter
-# The two phase flops sit on the clk pin's own net beside the group gates. Left
-# on the tree, they would be balanced against the gated branches through some
-# fifty delay buffers, so they are taken off it and put back afterwards. The
-# shift enable register stays on the tree and is balanced with the flops it
-# drives, so that its scan enable paths get no hold repair.
+# phase counter and shift enable
+# The two phase flops and the shift enable register sit on the clk pin's own
+# net beside the group gates. Left on the tree, the phase flops would be
+# balanced against the gated branches through some fifty delay buffers, and
+# the shift enable register alone made the tree builder split the root and
+# delay every gate branch (B4: mean insertion 4.67 ns against 3.99 ns, group 0
+# skew 0.91 ns). All three are taken off it and put back afterwards.
 set clock_net [[$block findBTerm clk] getNet]
 set held {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]] && ![string match *shift_enable* [$inst getName]]} {
+  if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
     lappend held $iterm
     $iterm disconnect
   }
@@ -89,6 +90,29 @@ estimate_parasitics -placement
 set leaf_targets [leaf_targets 0.9]
 foreach round {1 2 3} {
   trim_leaves $leaf_targets $round
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# shift enable arrival
+# The shift enable register drives every scan enable, so it is brought near
+# the flops' arrival by delay cells at its clock pin, about 0.6 ns each at the
+# slow corner. Its enable paths then need no hold repair, and its path back to
+# the group gates at the clk pin keeps most of a cycle.
+set shift_name [get_full_name [get_cells -hierarchical *u_clocking*shift_enable*]]
+set shift_clock_pin [get_pins $shift_name/CLK]
+set shift_target [expr {[lindex $leaf_targets 0] - 0.4}]
+lassign [[$block findInst $shift_name] getLocation] x y
+for {set step 0} {$step < 12} {incr step} {
+  set latency [expr {[dict get [clock_groups::register_latencies slow [list $shift_name]] $shift_name clk] * 1e9}]
+  puts [format "shift enable register: clock at %.3f ns, target %.3f ns" $latency $shift_target]
+  if {$latency >= $shift_target - 0.3} {
+    break
+  }
+  set cell [expr {$shift_target - $latency > 0.9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
+  insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $shift_clock_pin]] \
+    -load_pins $shift_clock_pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name shift_enable_delay_$step -net_name shift_enable_clock_$step
   detailed_placement
   estimate_parasitics -placement
 }

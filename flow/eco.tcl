@@ -80,7 +80,15 @@ dict for {name net} $touched {
 puts "ECO: [llength $locked] cells kept in place, [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -verbose 1
+set route_args [list -output_drc $build/reports/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# antennas of the rerouted nets
+# The ECO on B3 left 6 nets over the rule without this.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $build/reports/antennas_eco.rpt
 if {![design_is_routed]} {
   error "nets are left unrouted after the ECO"
