@@ -203,7 +203,7 @@ Clocks and modes
      - 34.04 ns
      - shift mode only, rising at core edge 4n + g
 
-Every flop of the core sits below one of four shift-group clock gates, which stand beside the ``clk`` pin together with the phase counter and the core reset synchronizer, so the core tree starts at the centre of the block. In functional mode all four gates are open. In shift, gate g opens only on core cycles 4n + g, so at most a quarter of the scan flops switch on any edge. In capture all four open on one common edge. The register-port flops take the group-0 clock through ``krems_clock_mux`` while the test mode is on.
+Every flop of the core sits below one of four shift-group clock gates, which stand beside the ``clk`` pin together with the phase counter and the core reset synchronizer, so the core tree starts at the centre of the block. In functional mode all four gates are open. In shift, gate g opens only on core cycles 4n + g, so at most a quarter of the scan flops switch on any edge. In capture all four open on one common edge. ``scan_en`` reaches the gates and the scan enables through one shift enable register on the core clock, so both act one core cycle after ``scan_en`` is sampled (interface page, Scan). Like the phase counter it is reset from ``rst_n`` and kept off the chains. It was added after the first routed pass, where ``scan_en`` from the west edge straight into the gates at the ``clk`` pin missed its capture-mode budget by 1.3 ns. The register-port flops take the group-0 clock through ``krems_clock_mux`` while the test mode is on.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +312,8 @@ The planned size was about 32,000 cells with four lanes, with budgets of 5,500 c
      - 1,364 (first synthesis)
 
 LANES is therefore 3, the least that meets the pixel rate, which gives 179,805 cells in the flow's synthesis (run P8) and 204,449 after placement (run P10). The planned size is corrected to that figure until the lanes shrink. It is above the specification's ceiling, so the size is an open item. The two changes that the solver's schedule allows are narrower numerator products and one solver shared by two lanes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ef1a7cb, which added the shift enable register after the first routed pass. The other misses of that pass (the output port's ready path, hold at memory and port inputs, memory input edges, skew within the shift groups) are left to the flow and its ECO stage, because sizing, buffering and the clock tree can close them. A later RTL change needs a reason from a report, a review or a failing test, and is listed in the runs record with it.
