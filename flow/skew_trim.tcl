@@ -225,7 +225,7 @@ proc trim_leaves {targets round} {
     }
     incr trimmed
   }
-  puts [format "leaf trimming round %d: targets %.3f ns slow, %.3f ns fast, %d of %d leaf nets, %d cells" \
+  puts [format "leaf trimming round %s: targets %.3f ns slow, %.3f ns fast, %d of %d leaf nets, %d cells" \
     $round $slow_target $fast_target $trimmed [dict size $leaves] $cells]
   return $cells
 }
