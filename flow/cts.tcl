@@ -10,9 +10,8 @@ set block [ord::get_db_block]
 # The two phase flops and the shift enable register sit on the clk pin's own
 # net beside the group gates. Left on the tree, the phase flops would be
 # balanced against the gated branches through some fifty delay buffers, and
-# the shift enable register alone made the tree builder split the root and
-# delay every gate branch (B4: mean insertion 4.67 ns against 3.99 ns, group 0
-# skew 0.91 ns). All three are taken off it and put back afterwards.
+# the shift enable register split the root into a register net and a gate net
+# (run B4). All three are taken off it and put back afterwards.
 set clock_net [[$block findBTerm clk] getNet]
 set held {}
 foreach iterm [$clock_net getITerms] {
