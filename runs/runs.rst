@@ -624,3 +624,38 @@ Passed: lock, design, bench, structure, equiv (scan_en at 0), coverage (99.40% l
 The worst path at slow is the ready input of the output port, whose budget starts at the tree's mean arrival plus 3.8 ns: it passes a 0.7 ns hold cell at the pin and then a fanout tree of ``sg13g2_buf_1`` (slews up to 0.80 ns) into the 64 output registers, 6.3 ns of data path against 4.7 ns. The ECO stage, tried on this database before detailed routing, took the flow's setup figure from -1.98 to -0.60 ns by sizing up 346 cells and swapping pins on 283, and hold from -0.228 to +0.031 ns with 24 delay cells.
 
 The chain flush on the B3 netlist passes (``FLUSH PASS: 16 chains, each bit out exactly its chain length later``, run with the flush testbench of commit 3437ae7, which matches B3's combinational shift enable).
+
+B4: the frozen RTL through the clock tree, and B4b
+--------------------------------------------------
+
+The RTL of commit ef1a7cb (the registered shift enable) went through the whole flow from synthesis (``make final``, 8 threads). Placement ended at -0.12 ns (TNS -0.25 ns) at the slow corner in func after detailed placement (-0.64 ns after global placement), within the -0.43 ns target, with 3,422,105 um2 of cells and memories (56%). The outline is the same as before: die 4977.60 x 1262.52 um, core 4957.44 x 1239.84 um at 52% starting utilization. Scan insertion made sixteen chains of 702 or 703 flops (11,242 scan flops, 2,809 to 2,811 a group) and left 64 flops off the chains: the TAP's registers, the two phase flops and the shift enable register, each listed with its reason in ``scan_chains.txt``.
+
+The clock tree came out later and wider than on B3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the clock tree, slow, placement parasitics
+     - B3
+     - B4
+     - B4b
+   * - mean clk insertion (ns)
+     - 3.99
+     - 4.67
+     - 4.76
+   * - skew in groups 0 to 3 (ns)
+     - 0.354, 0.183, 0.449, 0.307
+     - 0.906, 0.275, 0.618, 0.417
+     - 0.906, 0.275, 0.618, 0.417
+   * - hold slow before repair (ns)
+     - -0.408
+     - -1.062
+     - -1.062
+   * - setup WNS / TNS after hold repair (ns)
+     - -1.296 / -454
+     - -2.393 / -166
+     - -2.393 / -164
+
+On B4 the shift enable register stayed on the clk pin's net, and the tree builder split that root into a register net and a gate net. B4b repeated the tree stage from the same scan database with the register held off the tree like the phase flops and brought to 4.14 ns by seven delay cells at its clock pin. The tree was the same, so the change from B3 comes from the new placement, not from the register. In group 0 the late end is the memory output gates of plane 2 (4.75 ns against a group median of 4.06 ns), which branch trimming cannot pull in. The hold repair after the tree then put delay cells on paths that also carry a lane's worst setup path (four ``hold`` cells in series before ``gen_lane[2].u_lane/g_moment[0].rows[29]``), which costs the 1.3 ns of setup between the two rows.
+
+Global route of B4 first stopped in the new leaf trimming (``expected integer but got "route_1"``, a round label that the trim printed with ``%d``); the label is now printed as text. B4 was then stopped, and B4b, whose tree stage is the committed one, goes on to routing.
