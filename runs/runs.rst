@@ -659,3 +659,29 @@ The clock tree came out later and wider than on B3:
 On B4 the shift enable register stayed on the clk pin's net, and the tree builder split that root into a register net and a gate net. B4b repeated the tree stage from the same scan database with the register held off the tree like the phase flops and brought to 4.14 ns by seven delay cells at its clock pin. The tree was the same, so the change from B3 comes from the new placement, not from the register. In group 0 the late end is the memory output gates of plane 2 (4.75 ns against a group median of 4.06 ns), which branch trimming cannot pull in. The hold repair after the tree then put delay cells on paths that also carry a lane's worst setup path (four ``hold`` cells in series before ``gen_lane[2].u_lane/g_moment[0].rows[29]``), which costs the 1.3 ns of setup between the two rows.
 
 Global route of B4 first stopped in the new leaf trimming (``expected integer but got "route_1"``, a round label that the trim printed with ``%d``); the label is now printed as text. B4 was then stopped, and B4b, whose tree stage is the committed one, goes on to routing.
+
+B3E: the ECO stage on routed B3
+-------------------------------
+
+The ECO stage (``flow/eco.tcl`` of commit 46e1c98: setup repair by sizing and pin swaps, hold repair with 0.03 ns of margin, legalization of the changed cells alone, reroute of the touched nets) ran on the filled B3 database with the flow's own extraction of it. It sized up 346 cells, swapped pins on 283, added 24 hold cells and rerouted 1,962 nets; detailed routing ended with no violation in 15 minutes, and left 6 antenna nets, since that version had no antenna round (the stage now has up to three). It ran before the memory input buffers, the port buffers and the slew repair were added to the stage. Flow extraction of the result at slow and fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed B3, extracted
+     - setup slow WNS / TNS (ns)
+     - hold slow (ns)
+     - setup fast (ns)
+     - hold fast (ns)
+   * - before the ECO
+     - -2.06 / -220
+     - -0.156
+     - +1.79
+     - -0.055
+   * - after the ECO
+     - -0.81 / -35.7
+     - +0.023
+     - +2.54
+     - +0.025
+
+The worst endpoints left are lane paths (a weight step's plane term, a solver operand, a moment row), -0.62 to -0.81 ns. B3E was not signed off, since its RTL is older than the freeze.
