@@ -4,7 +4,10 @@
 # the slow and fast views carry no such limit. On routed B3, 59 data inputs were
 # over it at slow (up to 0.85 ns, against 0.77 ns from the flow's extraction).
 # A memory input net whose edge at a memory pin is over 0.45 ns gets a buffer
-# beside the memory's pins, which then drives only the short stub.
+# 25 um out from the memory's pin edge, which then drives only the short stub.
+# Right at the pins, 132 such buffers crowded the row along the pin edge that
+# the memory outputs already fill, and global route of B4b stopped with
+# GRT-0232 there.
 proc buffer_memory_inputs {label} {
   set block [ord::get_db_block]
   set loads {}
@@ -28,8 +31,14 @@ proc buffer_memory_inputs {label} {
   dict for {net_name iterms} $loads {
     set pins [get_pins [lmap iterm $iterms {string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
     set box [[lindex $iterms 0] getBBox]
+    set memory_box [[[lindex $iterms 0] getInst] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$box yMin] > ([$memory_box yMin] + [$memory_box yMax]) / 2} {
+      set y [expr {[ord::dbu_to_microns [$memory_box yMax]] + 25}]
+    } else {
+      set y [expr {[ord::dbu_to_microns [$memory_box yMin]] - 25}]
+    }
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
       -load_pins $pins -location [list $x $y] -buffer_name memory_input_${label}_$count -net_name memory_input_${label}_$count
     incr count
