@@ -156,6 +156,46 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      - 0 (router), 2 antenna nets
      - 2.76 before fill
      - 257,252 fill cells
+   * - B3 sign-off
+     - as B3
+     - sign-off, func variant
+     - -2.50 (sign-off)
+     - -670 (sign-off)
+     - -0.138 slow, -0.069 fast (sign-off)
+     - 0
+     - 0 (main decks), 2 antenna nets
+     - 2.76
+     - 169,319 without buffers and ties
+   * - B3E
+     - as B3
+     - ECO on routed B3
+     - -0.81
+     - -35.7
+     - +0.023 slow, +0.025 fast
+     - 0
+     - 0 (router), 6 antenna nets
+     -
+     -
+   * - B4
+     - frozen RTL (commit ef1a7cb)
+     - clock tree; global route stopped on a script error
+     - -0.12 placed, -2.39 after the tree
+     - -0.25 placed, -166 after the tree
+     - +0.063 slow, +0.040 fast after the tree
+     -
+     -
+     - 3.42 with memories, placed
+     -
+   * - B4b
+     - frozen RTL (commit ef1a7cb)
+     - clock tree from the B4 scan database; global route stopped once with GRT-0232
+     - -2.39 after the tree
+     - -164 after the tree
+     - +0.063 slow, +0.043 fast after the tree
+     -
+     -
+     -
+     -
 
 S1: one lane alone
 ------------------
