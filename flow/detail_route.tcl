@@ -15,7 +15,7 @@ detailed_route {*}$route_args
 # input port nets of B3 over the limit (105, 5, then 2 nets), so there are at
 # most three.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1
+  repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $build/reports/antennas.rpt

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 # alone, so that few new cells must fit between routed wires. Hold misses get
 # delay cells. Every repair works from the extraction of the routed block.
 source flow/memory_inputs.tcl
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 buffer_memory_inputs eco
 
 # port buffers
@@ -86,7 +86,7 @@ detailed_route {*}$route_args
 # antennas of the rerouted nets
 # The ECO on B3 left 6 nets over the rule without this.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1
+  repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $build/reports/antennas_eco.rpt

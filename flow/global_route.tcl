@@ -108,7 +108,7 @@ source flow/clock_groups.tcl
 source flow/skew_trim.tcl
 set leaf_targets [leaf_targets 0.9]
 foreach round {1 2} {
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   trim_leaves $leaf_targets route_$round
   detailed_placement
   global_route -end_incremental -allow_congestion
@@ -124,8 +124,11 @@ report_corners "after leaf trimming"
 # Sign-off of the routed B2 found memory outputs over their 64 fF and memory
 # inputs over the typical corner's 0.48 ns edge, so slew and capacitance keep a
 # margin here.
+# Every call of global_route sets the router's congestion allowance anew, so
+# an incremental start without -allow_congestion made the repair's own route
+# updates stop with GRT-0232 on the one overflowing edge of B4b's route.
 source flow/memory_inputs.tcl
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 buffer_memory_inputs route
 repair_design -slew_margin 20 -cap_margin 25
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
@@ -139,7 +142,7 @@ if {[file exists $build/reports/congestion_repair.rpt]} {
 }
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $build/reports/antennas_global_route.rpt
 

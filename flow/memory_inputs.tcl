@@ -5,9 +5,8 @@
 # over it at slow (up to 0.85 ns, against 0.77 ns from the flow's extraction).
 # A memory input net whose edge at a memory pin is over 0.45 ns gets a buffer
 # 25 um out from the memory's pin edge, which then drives only the short stub.
-# Right at the pins, 132 such buffers crowded the row along the pin edge that
-# the memory outputs already fill, and global route of B4b stopped with
-# GRT-0232 there.
+# The row along the pin edge is left to the memory outputs' registers and the
+# pin diodes, where the first route of B4b had its one overflowing edge.
 proc buffer_memory_inputs {label} {
   set block [ord::get_db_block]
   set loads {}
