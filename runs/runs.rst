@@ -725,3 +725,10 @@ The ECO stage (``flow/eco.tcl`` of commit 46e1c98: setup repair by sizing and pi
      - +0.025
 
 The worst endpoints left are lane paths (a weight step's plane term, a solver operand, a moment row), -0.62 to -0.81 ns. B3E was not signed off, since its RTL is older than the freeze.
+
+B4b at global route: two stops with GRT-0232
+--------------------------------------------
+
+The first route of B4b used 39% of the resources and ended with one overflowing edge, at the pin edge of memory ``gen_plane[1].gen_line[1]`` (``capacity:17 usage:18 overflow:1``, memory output registers' nets). Setup was -2.93 ns and hold -0.52 ns at slow. The new leaf trimming then ran two rounds from the routed parasitics (1,823 and 514 cells) and took hold at slow to -0.37 ns, at the same setup. The memory input step buffered 132 nets. The repair that follows stopped twice with ``[ERROR GRT-0232] Routing congestion too high``, right after ``repair_design`` had printed its header, first with the memory input buffers at the pins and then with them 25 um out.
+
+Cause: ``global_route`` sets the router's congestion allowance from its own flags on every call, so ``global_route -start_incremental`` without ``-allow_congestion`` switched off what the first route had allowed, and the repair's own route update stopped on the one overflowing edge. The same reset after ``repair_antennas`` is what left the router without routes (EST-0005) on B3. Every incremental start and every antenna repair now allows congestion; the detailed router resolves the edge, as it did on B3. The stage was started again at 16:42.
