@@ -732,3 +732,32 @@ B4b at global route: two stops with GRT-0232
 The first route of B4b used 39% of the resources and ended with one overflowing edge, at the pin edge of memory ``gen_plane[1].gen_line[1]`` (``capacity:17 usage:18 overflow:1``, memory output registers' nets). Setup was -2.93 ns and hold -0.52 ns at slow. The new leaf trimming then ran two rounds from the routed parasitics (1,823 and 514 cells) and took hold at slow to -0.37 ns, at the same setup. The memory input step buffered 132 nets. The repair that follows stopped twice with ``[ERROR GRT-0232] Routing congestion too high``, right after ``repair_design`` had printed its header, first with the memory input buffers at the pins and then with them 25 um out.
 
 Cause: ``global_route`` sets the router's congestion allowance from its own flags on every call, so ``global_route -start_incremental`` without ``-allow_congestion`` switched off what the first route had allowed, and the repair's own route update stopped on the one overflowing edge. The same reset after ``repair_antennas`` is what left the router without routes (EST-0005) on B3. Every incremental start and every antenna repair now allows congestion; the detailed router resolves the edge, as it did on B3. The stage was started again at 16:42.
+
+B4b global route with repair
+----------------------------
+
+With congestion allowed at every incremental start, the stage came through (16:42 to 17:30). The first route had one congestion marker at the pin edge of memory ``gen_plane[1].gen_line[1]`` and none after the repair. The repair fixed 774 slew violations by resizing 450 cells, and the antenna repair left no violation. Figures from the global routes at slow and fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - B4b at global route (slow / fast)
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+   * - first route
+     - -2.93 / +2.32
+     - -307 / 0
+     - -0.52 / -0.22
+   * - after leaf trimming (2,337 cells)
+     - -2.93 / +2.31
+     - -321 / 0
+     - -0.37 / -0.06
+   * - after the repair and the final route
+     - -2.44 / +2.18
+     - -364 / 0
+     - -0.47 / -0.61
+
+Hold is worse after the repair than after the trim. The repair's hold pass ran from the incremental routes, and the final route after the antenna repair moved the parasitics again; the ECO stage repairs hold from the extraction of the routed block. The congestion picture is ``runs/congestion_b4b.png``, and the placement of B4 is ``runs/placed.png``. Detailed routing started at 17:30.
+
+CI from a fresh clone of commit 40aaa3e with an empty HOME, at 4 threads: passed in 58.6 minutes, with the placed slack of B4 (-0.12 ns) repeated at every step.
