@@ -761,3 +761,5 @@ With congestion allowed at every incremental start, the stage came through (16:4
 Hold is worse after the repair than after the trim. The repair's hold pass ran from the incremental routes, and the final route after the antenna repair moved the parasitics again; the ECO stage repairs hold from the extraction of the routed block. The congestion picture is ``runs/congestion_b4b.png``, and the placement of B4 is ``runs/placed.png``. Detailed routing started at 17:30.
 
 CI from a fresh clone of commit 40aaa3e with an empty HOME, at 4 threads: passed in 58.6 minutes, with the placed slack of B4 (-0.12 ns) repeated at every step.
+
+The chain flush of the registered shift enable was run on the scan-inserted netlist of B4b, written from ``3_3_scan_chains.odb`` before the tree (the final netlist does not exist yet): ``FLUSH PASS: 16 chains, each bit out exactly its chain length later``, and its self-test with one chain length off by one failed as it must (22 bits wrong).
