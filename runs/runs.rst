@@ -763,3 +763,8 @@ Hold is worse after the repair than after the trim. The repair's hold pass ran f
 CI from a fresh clone of commit 40aaa3e with an empty HOME, at 4 threads: passed in 58.6 minutes, with the placed slack of B4 (-0.12 ns) repeated at every step.
 
 The chain flush of the registered shift enable was run on the scan-inserted netlist of B4b, written from ``3_3_scan_chains.odb`` before the tree (the final netlist does not exist yet): ``FLUSH PASS: 16 chains, each bit out exactly its chain length later``, and its self-test with one chain length off by one failed as it must (22 bits wrong).
+
+B4b detailed route
+------------------
+
+Detailed routing went from 63,310 violations after the first pass to none (17:30 to 18:30), and three antenna rounds took the antenna nets from 107 to 3 and then 1: ``in_phase1[9]`` stays over the rule, the same input port net as on B3. Cell area with the memories is 3,769,057 um2 (61% of the core) before fill. The ECO stage, which puts a buffer beside that port, started at 19:12.
