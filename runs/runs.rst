@@ -768,3 +768,8 @@ B4b detailed route
 ------------------
 
 Detailed routing went from 63,310 violations after the first pass to none (17:30 to 18:30), and three antenna rounds took the antenna nets from 107 to 3 and then 1: ``in_phase1[9]`` stays over the rule, the same input port net as on B3. Cell area with the memories is 3,769,057 um2 (61% of the core) before fill. The ECO stage, which puts a buffer beside that port, started at 19:12.
+
+B4b ECO stage
+-------------
+
+The flow's extraction of filled B4b gave setup -2.92 ns (TNS -345 ns) and hold -0.435 ns at slow, -0.61 ns at fast. The ECO stage buffered 64 memory input nets, put 107 input and 75 output port buffers in, resized 639 cells for slew, sized up 443 and swapped pins on 404 for setup, and added 404 hold cells; legalization moved a new cell by up to 370 um, and 9,259 nets were left to route again. Its detailed route was running at the last landing, so its figures are not in this record.
