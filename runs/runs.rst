@@ -772,4 +772,4 @@ Detailed routing went from 63,310 violations after the first pass to none (17:30
 B4b ECO stage
 -------------
 
-The flow's extraction of filled B4b gave setup -2.92 ns (TNS -345 ns) and hold -0.435 ns at slow, -0.61 ns at fast. The ECO stage buffered 64 memory input nets, put 107 input and 75 output port buffers in, resized 639 cells for slew, sized up 443 and swapped pins on 404 for setup, and added 404 hold cells; legalization moved a new cell by up to 370 um, and 9,259 nets were left to route again. Its detailed route came down from 4,596 violations to 404 by the 10th iteration and stayed at 404 in the 11th (19:57); it was still running at the last landing, so the ECO's timing, the final database, the GDS and the sign-off of B4b are not in this record. A reroute of 9,259 nets is four times the 1,962 of B3E, mostly from the port, memory input and slew buffers and the 404 hold cells; whether the remaining violations sit at those cells was not read.
+The flow's extraction of filled B4b gave setup -2.92 ns (TNS -345 ns) and hold -0.435 ns at slow, -0.61 ns at fast. The ECO stage buffered 64 memory input nets, put 107 input and 75 output port buffers in, resized 639 cells for slew, sized up 443 and swapped pins on 404 for setup, and added 404 hold cells; legalization moved a new cell by up to 370 um, and 9,259 nets were left to route again. Its detailed route came down from 4,596 violations to 404 by the 10th iteration and stayed at 404 in the 11th (19:57); it then went to 371 and back up to 869 (20:10), and the run was stopped as not converging, so the ECO's timing, the final database, the GDS and the sign-off of B4b are not in this record. A reroute of 9,259 nets is four times the 1,962 of B3E, mostly from the port, memory input and slew buffers and the 404 hold cells; whether the remaining violations sit at those cells was not read.
