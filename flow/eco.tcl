@@ -32,11 +32,8 @@ source flow/memory_inputs.tcl
 global_route -start_incremental -allow_congestion
 buffer_memory_inputs eco
 
-# port buffers
-# Sign-off of B3 found 105 ports that met logic with no buffer between
-# (in_valid, in_sof and the out_ data among them). Each gets a buffer beside
-# its pin; clock ports are left to the tree.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+# Port buffers are put in at placement, where the placer sets them beside their
+# pins (B4b's ECO put in 182 and legalized them up to 370 um away).
 repair_design -slew_margin 20 -cap_margin 25
 repair_timing -setup -sequence sizeup,swap -setup_margin 0.0 -skip_last_gasp -max_passes 3
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations

@@ -7,6 +7,30 @@ load_stage 2_5_pdn
 # trees from the placed loads instead.
 remove_buffers
 
+# port buffers
+# Sign-off of B3 found 105 ports that met logic with no buffer between. Put in
+# by the ECO on routed B4b, 182 port buffers were legalized up to 370 um from
+# where they were wanted and their nets had to be routed again, so each port
+# now gets its buffer here and the placer sets it beside its pin. Clock ports
+# are left to the tree; the scan ports are held back, since the scan stage
+# buffers them itself when it stitches the chains.
+set scan_port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend scan_port_nets [$bterm getNet]
+  }
+}
+if {[llength $scan_port_nets] != 32} {
+  error "expected the nets of 32 scan ports, found [llength $scan_port_nets]"
+}
+foreach net $scan_port_nets {
+  $net setDoNotTouch 1
+}
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+foreach net $scan_port_nets {
+  $net setDoNotTouch 0
+}
+
 # global placement
 # Timing-driven placement repeats a virtual repair of every net, which took
 # minutes at 40,000 cells and did not end within an hour at 200,000, so it is
