@@ -20,7 +20,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=shift", "+test=mbist", "+test=core_reset", "+test=reg_reset",
                  "+test=tap_reset", "+test=backpressure", "+test=malformed", "+test=settings", "+test=borders",
-                 "+test=random"]
+                 "+test=random", "+test=far_flying"]
   },
   "spec": "doc/plan.rst",
   "model": "model/krems_fpf_model.py",

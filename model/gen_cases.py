@@ -172,19 +172,22 @@ class Case:
     def judge(self, number, settings):
         """Every window of a frame classified with other settings, the residuals taken with their
         phase scales."""
-        first = self.frame_starts[number]
-        width = settings.frame_width
-        height = settings.frame_height
-        frame = model.Frame(settings, first)
-        for sof, eol, eof, depth, amplitude, phase1, phase2 in self.pixels[first:first + width * height]:
-            qres = model.residual(depth, phase1, phase2, settings.phase_scale1, settings.phase_scale2)
-            frame.samples.append((depth, amplitude, qres))
+        frame = self.model_frame(number, settings)
         results = []
-        for y in range(height):
-            for x in range(width):
+        for y in range(frame.height):
+            for x in range(frame.width):
                 result = model.classify_window(frame.window(y, x), settings)
                 results.append((result["cls"], result["depth"]))
         return results
+
+    def model_frame(self, number, settings):
+        first = self.frame_starts[number]
+        frame = model.Frame(settings, first)
+        last = first + frame.width * frame.height
+        for sof, eol, eof, depth, amplitude, phase1, phase2 in self.pixels[first:last]:
+            qres = model.residual(depth, phase1, phase2, settings.phase_scale1, settings.phase_scale2)
+            frame.samples.append((depth, amplitude, qres))
+        return frame
 
     def write(self, root):
         folder = os.path.join(root, self.name)
@@ -790,8 +793,60 @@ def commit_reset_check(width, height):
     return check
 
 
+def case_far_flying():
+    case = Case("far_flying")
+    width, height = 16, 9
+
+    # flying pixels 1024 to 2047 off the surface, each solved right after a window that the left border or a dark
+    # pixel three columns to the left gives another valid set
+    dark = [(6, 2), (10, 8)]
+    surfaces = [
+        (lambda x, y: 3000, 40, [(2, 2, -1200), (9, 2, 1200), (13, 6, -1300), (2, 6, 1500)]),
+        (lambda x, y: 6000 + 7 * x - 4 * y, 300, [(2, 2, 1300), (9, 2, -1200), (13, 6, 1500), (2, 6, -1250)]),
+    ]
+    for surface, amplitude, flying in surfaces:
+        scene = Scene(width, height, amplitude=amplitude)
+        scene.fill(surface)
+        for x, y, offset in flying:
+            scene.depth[y][x] += offset
+        for x, y in dark:
+            scene.amplitude[y][x] = 0
+        number = len(case.frame_starts)
+        case.frame(scene)
+        case.checks.append(far_flying_check(number, width, flying, surface))
+    return case
+
+
+def screen_solve(frame, x, y):
+    pixels = frame.window(y, x)
+    rel_depth = [model.clamp(pixel[1] - pixels[model.CENTRE][1], -2048, 2047) for pixel in pixels]
+    weights = [int(pixel[0]) if i != model.CENTRE else 0 for i, pixel in enumerate(pixels)]
+    return model.solve_detail(weights, rel_depth)
+
+
+def far_flying_check(number, width, flying, surface):
+    # The top bits of the dividend of c0 must lie from 4d to 6d and reach 5 times the smaller of the two divisors.
+    # The first divide step then gives another quotient or remainder if its 5d multiple still holds the divisor of
+    # the window before.
+    def check(case):
+        frame = case.model_frame(number, case.frame_settings[number])
+        outputs = case.frame_outputs(number)
+        for x, y, _ in flying:
+            result = outputs[y * width + x]
+            assert (result["cls"], result["depth"]) == (2, surface(x, y)), (case.name, x, y, result["cls"],
+                                                                           result["depth"])
+            current = screen_solve(frame, x, y)
+            previous = screen_solve(frame, x - 1, y)
+            divisor = current["dn"]
+            top = (abs(current["NC"]) >> current["e"]) >> 8
+            assert previous["dn"] != divisor, (case.name, x, y, divisor)
+            assert 5 * min(divisor, previous["dn"]) <= top and 4 * divisor <= top < 6 * divisor, (
+                case.name, x, y, top, divisor, previous["dn"])
+    return check
+
+
 CASES = [case_workload, case_planes, case_flying, case_lowamp, case_borders, case_settings, case_malformed,
-         case_random, case_phase, case_boundary, case_commit_reset]
+         case_random, case_phase, case_boundary, case_commit_reset, case_far_flying]
 
 
 # windows for the screen and lane unit test

@@ -2443,6 +2443,12 @@ module krems_fpf_tb;
     writes_early = 0;
   endtask
 
+  // flying pixels whose start plane needs the top quotient bit, each solved right after another valid set
+  task automatic test_far_flying();
+    start_up(1);
+    run_case("far_flying", 0);
+  endtask
+
   // main
   real watchdog_ns = 2.0e6;
 
@@ -2461,6 +2467,7 @@ module krems_fpf_tb;
       "settings": watchdog_ns = 800.0e3;
       "borders": watchdog_ns = 1800.0e3;
       "random": watchdog_ns = 800.0e3;
+      "far_flying": watchdog_ns = 100.0e3;
       default: watchdog_ns = 1.0e3;
     endcase
     fork
@@ -2483,6 +2490,7 @@ module krems_fpf_tb;
       "settings": test_settings();
       "borders": test_borders();
       "random": test_random();
+      "far_flying": test_far_flying();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Proofs for three mutants that the sign-off mutant check leaves as survivors.
+# Proofs for three mutants that the sign-off mutant check left as survivors.
 # Each prints PROVED, DIFFERS with its trace, or UNDECIDED. The script fails
 # unless every mutant reaches the verdict listed for it below. SELFTEST=1
 # replaces the fresh_copy mutation by one that never loads the pointer, and the
@@ -80,7 +80,8 @@ else
 fi
 report fresh_copy "$verdict" PROVED
 
-# divisor_times5: the c result of a solve takes 5 d of the previous divisor
+# divisor_times5: the c result of a solve takes 5 d of the previous divisor. The bench run far_flying
+# catches it at the block outputs, and the proof here covers the solver alone.
 mutate krems_plane_solve.sv krems_plane_solve 361 'if (fourth_copy\[0\]) begin' 'if (!fourth_copy[0]) begin' \
   krems_plane_solve_mutant.sv
 run_yosys divisor_times5 "read_slang $solver krems_plane_solve_mutant.sv $here/divisor_proof.sv --top divisor_proof;
