@@ -196,6 +196,16 @@ Each row is one run of the flow on the full design. Timing is func mode at the s
      -
      -
      -
+   * - B5
+     - frozen RTL (commit ef1a7cb)
+     - from synthesis with port buffers at placement (commit 6552c2e); see its record for the stage reached
+     - -0.74 placed, -2.22 after the tree, -2.11 at global route after leaf trimming
+     - -30 placed, -240 after the tree
+     - +0.087 slow, +0.044 fast after the tree
+     -
+     -
+     -
+     -
 
 S1: one lane alone
 ------------------
@@ -773,3 +783,36 @@ B4b ECO stage
 -------------
 
 The flow's extraction of filled B4b gave setup -2.92 ns (TNS -345 ns) and hold -0.435 ns at slow, -0.61 ns at fast. The ECO stage buffered 64 memory input nets, put 107 input and 75 output port buffers in, resized 639 cells for slew, sized up 443 and swapped pins on 404 for setup, and added 404 hold cells; legalization moved a new cell by up to 370 um, and 9,259 nets were left to route again. Its detailed route came down from 4,596 violations to 404 by the 10th iteration and stayed at 404 in the 11th (19:57); it then went to 371 and back up to 869 (20:10), and the run was stopped as not converging, so the ECO's timing, the final database, the GDS and the sign-off of B4b are not in this record. A reroute of 9,259 nets is four times the 1,962 of B3E, mostly from the port, memory input and slew buffers and the 404 hold cells; whether the remaining violations sit at those cells was not read.
+
+B5: the frozen RTL from synthesis, port buffers at placement
+-------------------------------------------------------------
+
+The build folder of B4b was lost with the machine, so the frozen RTL went through the whole flow again from synthesis (``make place`` at 8 threads, then ``make final`` at 12 threads). Two changes from B4b: the port buffers are put in before global placement (122 input and 59 output buffers, scan ports left to the scan stage) instead of in the ECO, where B4b's legalization had moved them up to 370 um; and the ECO no longer buffers ports. Port buffering changed the placement, and detailed placement ended at -0.74 ns (TNS -30 ns) instead of B4's -0.12 ns, which misses the -0.43 ns placed target; it was not rerun, because the tree and hold repair decide the routed slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B5, slow corner
+     - setup WNS / TNS (ns)
+     - hold WNS (ns)
+   * - after global placement and repair
+     - -1.50 / -260
+     -
+   * - detailed placement
+     - -0.74 / -30
+     - -0.45 (ideal clocks)
+   * - after the tree, before repair
+     - -1.46 / -233
+     - -0.623 (fast -0.607, TNS -481)
+   * - after hold repair (2,347 hold cells)
+     - -2.22 / -240
+     - +0.087 (fast +0.044)
+   * - global route, first route
+     - -2.49 / -414
+     - -0.419 (fast -0.184)
+   * - global route, after two rounds of leaf trimming (2,643 cells)
+     - -2.11 / -387
+     - -0.129 (fast -0.031)
+
+Scan insertion gave the same sixteen chains of 702 or 703 flops (11,242 scan flops), and the scan balance test passed on the good database and failed on each of its four damaged inputs. The tree (20 minutes) has a mean clk insertion of 4.22 ns at slow. Group skew after the tree stage, placement parasitics: 0.702, 0.147, 0.901 and 0.444 ns at slow, 0.594, 0.334, 0.891 and 0.656 ns at fast. The late ends are the gated lane branches of 1,224 flops (``gen_lane[2].u_lane/u_gate`` at 4.29 ns against a group target of 3.73 ns, ``gen_lane[1].u_lane/u_gate`` at 4.09 ns), which branch trimming can only delay further, and the early ends needed 5,576 leaf delay cells in three rounds. The hold misses after the tree (3,274 endpoints) come from that spread, and their repair cost 0.76 ns of setup.
+
