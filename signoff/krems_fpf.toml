@@ -91,6 +91,13 @@ modes = ["func", "mbist"]
 reason = "the shift phase counter takes rst_n straight from the pin so that the group order is fixed at release; its value only selects a gate while shifting, and in these modes every group gate is open"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_clocking.shift_enable"]
+modes = ["func", "mbist"]
+reason = "the shift enable register takes rst_n straight from the pin like the phase counter; in these modes test_mode holds its input at 0, so its output is 0 before and after the release and never changes"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
