@@ -133,3 +133,7 @@ reason = "the fail bits are held once BIST is done and the TAP captures them onl
 [[retimed]]
 registers = ["u_window.height[0]", "u_window.height[1]", "u_window.operation_rows[2]"]
 reason = "the window reads the frame height only in a comparison with 4, which never needs its two low bits, and operation_rows[2] is 1 after every load; synthesis removes the three registers"
+
+[[retimed]]
+registers = ["gen_lane*.u_lane.centre_weight"]
+reason = "centre_weight loads busy && (count == 2 || count == 17) with the same reset as sum_column[1], and synthesis merges the two registers into the latter"
