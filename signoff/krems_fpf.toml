@@ -51,12 +51,9 @@ name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
 # scan ports stand in the rtl with outputs tied low and are stitched at scan insertion;
-# the scan enables come from a register, so functional mode holds them at its value.
-# Scan insertion moves flops between the shift groups for balance, so the group
-# gates that the shift enable register selects differ from the rtl's while it is
-# 1; in functional mode test_mode holds it at 0, and it is held there too
+# the scan enables come from a register, so functional mode holds them at its value
 [[inserted]]
-hold = { scan_en = 0, "*/SCE" = 0, "u_clocking.shift_enable*/Q" = 0 }
+hold = { scan_en = 0, "*/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the rtl ties scan_out low"
