@@ -162,9 +162,13 @@ clock_groups::trace [[[$block findInst $mux] findITerm X] getNet] 0 found
 set port_registers [lmap name [dict keys $found] {clock_groups::plain $name}]
 puts "shadow registers: [dict size $shadows]"
 set mux_pin [get_pins -hierarchical *u_reg_clock_mux*/A0]
-set pin_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
-set x [ord::dbu_to_microns [expr {[$pin_box xMax] + [ord::microns_to_dbu 10]}]]
-set y [ord::dbu_to_microns [$pin_box yMin]]
+# The delay cells go beside the mux, so that the long wire from the reg_clk pin
+# stays with the buffers that repair put on it. Beside the pin (as up to B5),
+# with the mux 1.4 mm away once lane 0 took the west end (B6), the last cell
+# drove that wire and the root came out 1.36 ns late instead of matched.
+lassign [[$block findInst $mux] getLocation] x y
+set x [ord::dbu_to_microns [expr {$x + [ord::microns_to_dbu 5]}]]
+set y [ord::dbu_to_microns $y]
 for {set step 0} {$step < 20} {incr step} {
   lassign [register_clock_gap $shadows] core port
   set gap [expr {($core - $port) * 1e9}]

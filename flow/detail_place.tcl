@@ -86,6 +86,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+report_setup "legalized with unchanged cells locked"
 
 # supplies of the buffers that repair added
 global_connect
