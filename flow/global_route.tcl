@@ -107,7 +107,10 @@ report_corners "global route"
 source flow/clock_groups.tcl
 source flow/skew_trim.tcl
 set leaf_targets [leaf_targets 0.9]
-foreach round {1 2} {
+# ROUTE_TRIM=0 leaves the tree as the tree stage built it (trial T3 on B6,
+# whose trimmed incremental routes overflowed at the southern corridor).
+set trim_rounds [expr {[info exists ::env(ROUTE_TRIM)] && !$::env(ROUTE_TRIM) ? {} : {1 2}}]
+foreach round $trim_rounds {
   global_route -start_incremental -allow_congestion
   trim_leaves $leaf_targets route_$round
   detailed_placement
