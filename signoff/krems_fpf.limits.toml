@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 32,000 cells; the ceiling is twice that
-cells = 64000
+# planned size about 180,000 cells with three lanes, corrected from 32,000 at the
+# first synthesis; the ceiling is twice that
+cells = 360000
 
 [limits]
 # 2% per rail at 1.25 times the workload power, so 1.6% at the simulated power
@@ -81,3 +82,8 @@ output_pct = [0, 40]
 figure = "pixel_rate_mpix_s"
 value = "1000.0 / (period_ns * bench_cycles_per_pixel)"
 min = 10.5
+
+# outline at RTL freeze: a 4:1 die at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6284320
