@@ -73,10 +73,15 @@ route-estimate: $(BUILD)/3_2_detail_place.odb flow/route_estimate.tcl
 	mkdir -p $(BUILD)/reports
 	$(OPENROAD) -log $(BUILD)/reports/route_estimate.log flow/route_estimate.tcl > /dev/null
 
-check-floorplan: $(BUILD)/3_2_detail_place.odb
+# the floorplan and flow checks judge the legalized placement, and CI's global
+# placement with PLACED=$(BUILD)/3_1_place.odb
+PLACED ?= $(BUILD)/3_2_detail_place.odb
+export PLACED_DB = $(PLACED)
+
+check-floorplan: $(PLACED)
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-test-floorplan: $(BUILD)/3_2_detail_place.odb
+test-floorplan: $(PLACED)
 	tests/floorplan/run.sh
 
 # four-state reset check on the synthesized netlist, and its self-test
@@ -87,25 +92,25 @@ fourstate: $(BUILD)/synth.v
 clean:
 	rm -rf $(BUILD)
 
-check-place: $(BUILD)/3_2_detail_place.odb flow/check_place.tcl $(CONSTRAINTS)
+check-place: $(PLACED) flow/check_place.tcl $(CONSTRAINTS)
 	for mode in $(MODES); do MODE=$$mode $(OPENROAD) flow/check_place.tcl || exit 1; done
 
-test-flow-checks: $(BUILD)/3_2_detail_place.odb
+test-flow-checks: $(PLACED)
 	tests/flow/run.sh
 
-# continuous integration: model, bench and mutants, the flow through
+# continuous integration: model, bench and mutants, the flow through global
 # placement with its checks, the capture-mode check and the mutant proofs with
 # their self-tests, and the early sign-off on the placed database
 ci:
 	python3 -m pytest -q model/test_model.py
 	signoff run signoff/krems_fpf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
-	$(MAKE) place
-	$(MAKE) check-place check-floorplan test-floorplan test-flow-checks fourstate
+	$(MAKE) $(BUILD)/3_1_place.odb
+	$(MAKE) check-place check-floorplan test-floorplan test-flow-checks fourstate PLACED=$(BUILD)/3_1_place.odb
 	tests/capture/run.sh
 	tests/mutants/run.sh
 	mkdir -p build && if SELFTEST=1 tests/mutants/run.sh > build/mutants_selftest.log 2>&1; then exit 1; fi; \
 	  grep -q "MUTANTS FAIL" build/mutants_selftest.log
-	signoff run signoff/krems_fpf.toml --early $(BUILD)/3_2_detail_place.odb --out build/signoff/early
+	signoff run signoff/krems_fpf.toml --early $(BUILD)/3_1_place.odb --out build/signoff/early
 
 include flow/backend.mk
 

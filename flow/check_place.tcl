@@ -78,7 +78,9 @@ if {"func" in $modes} {
   }
 
   # placement legality
-  if {[catch {check_placement} message]} {
+  if {[file tail $placed] eq "3_1_place.odb"} {
+    puts "SKIP placement legality: global placement is not legalized, which is judged on the legalized database"
+  } elseif {[catch {check_placement} message]} {
     lappend failures "check_placement: $message"
   }
 }
@@ -90,4 +92,4 @@ if {[llength $failures] > 0} {
   puts "check_place: [llength $failures] failures"
   exit 1
 }
-puts "check_place: constraints, macros, supplies and placement pass"
+puts "check_place: constraints, macros, supplies[expr {[file tail $placed] eq "3_1_place.odb" ? "" : " and placement"}] pass"

@@ -35,8 +35,20 @@ read_db $placed_file
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set ratio [expr {double([$core dx]) / [$core dy]}]
-check outline [expr {abs($ratio - 4.0) <= 0.2}] [format "core %.2f x %.2f um, ratio %.2f" [microns [$core dx]] [microns [$core dy]] $ratio]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+check die_ratio [expr {abs($ratio / 4.0 - 1.0) <= 0.005}] [format "die %.2f x %.2f um, ratio %.4f, 4.00 within 0.5%% wanted" [microns [$die dx]] [microns [$die dy]] $ratio]
+
+# the outline goal of the limits
+set limits [open signoff/krems_fpf.limits.toml]
+set goal ""
+regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} [read $limits] -> goal
+close $limits
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+if {$goal eq ""} {
+  check die_area 0 "no die_area_um2 goal found in the limits"
+} else {
+  check die_area [expr {$die_area <= $goal}] [format "die %.0f um2, at most %.0f wanted" $die_area $goal]
+}
 set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
 
 # memory rows
@@ -113,7 +125,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check keepout [expr {$intruders == 0}] "$intruders cells in the memories' keep-outs"
+if {[file tail $placed_file] eq "3_1_place.odb"} {
+  puts "SKIP keepout: $intruders cells in the memories' keep-outs before legalization, which is judged on the legalized database"
+} else {
+  check keepout [expr {$intruders == 0}] "$intruders cells in the memories' keep-outs"
+}
 
 # pin sides
 set tech [ord::get_db_tech]

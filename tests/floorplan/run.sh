@@ -3,7 +3,7 @@
 # deliberately damaged copy of it.
 BUILD=${BUILD:-build/krems_fpf}
 OUT=$BUILD/tests/floorplan
-GOOD_DB=$BUILD/3_2_detail_place.odb
+GOOD_DB=${PLACED_DB:-$BUILD/3_2_detail_place.odb}
 OPENROAD="openroad -no_init -no_splash -exit"
 export BUILD GOOD_DB
 mkdir -p $OUT
@@ -16,7 +16,7 @@ else
   status=1
 fi
 
-for case in rotate_memory:orientation widen_layers:routing_layers; do
+for case in rotate_memory:orientation widen_layers:routing_layers old_outline:die_ratio; do
   name=${case%%:*}
   item=${case##*:}
   BAD_DB=$OUT/$name.odb $OPENROAD tests/floorplan/$name.tcl > $OUT/$name.build.log 2>&1 || status=1

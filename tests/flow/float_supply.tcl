@@ -1,4 +1,4 @@
-read_db $::env(BUILD)/3_2_detail_place.odb
+read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_buf_1]
 set buffer [odb::dbInst_create $block $master deliberate_floating_buffer]
