@@ -143,3 +143,56 @@ Three cases did not hold for this plan, and each now has a directed test:
 - An isolated flying pixel on a flat surface would pass the screen unflagged. Depths are relative to the centre, so ``c0`` is the centre's distance from the unweighted plane and the EDGE_THRESH test flags it (model test ``check_isolated_flying``, isolated windows in the lane unit bench, isolated pixels in the flying case of ``test=borders``).
 - The phase residual would affect no output. It raises the weight index of every neighbour in both passes, so candidate windows change with it (model test ``check_residual_weights``, phase case in ``test=borders``).
 - A settings change would let the screen judge a window with the other frame's thresholds. The window unit applies the pending copy only when no window of the previous frame is left in the screen, the lanes or the egress (boundary case in ``test=settings``, whose threshold sets change all four corner windows and most border windows when swapped, played with ``out_ready`` high and with output holds).
+
+Review of the frozen outline and placement
+------------------------------------------
+
+The outline frozen at RTL freeze and the placement regions of run B7 were reviewed against the requirements and the plan alone, by hand calculation from the kit's Liberty and LEF and the setRC wire figures (2.07 ohm/um and 0.173 fF/um, a buf_8 every 400 um, about 0.52 ns/mm at the slow corner), before B7 was run. Eleven cases were raised. Six held and changed the plan or the run record. None changed the layout scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F2
+     - The plan gave the core tree's longest insertion as about 1.8 mm of wire. From the ``clk`` pin at the south corridor to the far corner of lane 0 or lane 1 is 2.49 + 1.14 = 3.6 mm, and the plan set no target for the skew between groups.
+     - medium
+     - The plan gives the 3.6 mm branch and balances every gated branch to one insertion delay (Timing budgets).
+     - clock-tree report of run B7 (insertion per clock, skew per group) and the skew check on the routed layout
+   * - F5
+     - The plan gave no width or pitch for the Metal5 straps, so the channel's capacity could not be checked. About 1,500 long horizontal nets cross the channel near x = 2,300 um, against 2,014 tracks each on Metal3 and Metal5 in its 845.82 um.
+     - medium
+     - The plan gives the straps (2 um, one pair every 52.92 um, 8% of Metal5). The capacity is judged at global route, where detailed routing starts only with no overflowing edge in any route.
+     - global-route overflow record of run B7
+   * - F6
+     - The 30% cap over the corridor mouths and the wrapper bands hold for global placement only. Repair and legalization add about 25,000 cells, many of them repeaters on the 384 read bits near the mouths.
+     - medium
+     - The cell density in the mouths is measured after legalization and after the tree, and reported with the run.
+     - runs record B7 (mouth density)
+   * - F8
+     - Both ends of every chain near the west ports is false for the groups that lie in the centre and east: their westernmost flops are about 2.3 mm from the ports.
+     - low
+     - The plan states the distance and the clocks that time the scan ports in each mode.
+     - scan chain file of run B7
+   * - F9
+     - Lane 0's region covers the whole west edge, so the register port, TAP and BIST engine cannot sit behind their pins as the plan said. They sit about 0.8 mm away, which the budgets allow (about 1.5 ns of 8.02 ns on the register port, 1.7 ns of 4.5 ns on ``tdo``).
+     - low
+     - The plan places them beside the western memories.
+     - port timing of run B7
+   * - F11
+     - The die is 6,261,505 um2, not 6,261,606, and the lanes are 58% of the cell area, not two thirds.
+     - low
+     - Figures corrected.
+     - plan, Outline and Placement
+
+Five cases did not hold:
+
+- F1, shift group 2 holding lanes 0 and 2 (39% of the cell area) against a quarter of the flops. Scan insertion moves flops between groups and clones gates until no group holds more than a quarter of the scan flops, and the scan balance check judges it (chains of 702 and 703 flops in every group on the B6 placement).
+- F3, the shift enable register left free far from the ``scan_en`` pin. Its path from the pin is a capture-mode port path with the 40% budget, and sign-off of B5f found no miss on it. It stays in the sign-off of every run.
+- F4, the 52.2% utilization taken as cells after repair. It is the synthesized netlist's cells and memories over the core, as the floorplan stage reports (0.522).
+- F7, the ``reg_clk`` mux far from the register port. The mux is placed with the register port at the west end (x = 1,075 um in run B6), and the tree stage delays the ``reg_clk`` root to match ``clk`` at the register file.
+- F10, the memories' split supply pins. The grid connects ``VDD!`` and ``VDDARRAY!`` to VDD and crosses them with Metal5 straps, and the IR drop of B5f was 0.58% on VDD.

@@ -258,7 +258,7 @@ Timing budgets
 
 In capture the register port runs on the core clock while its pins keep the ``reg_clk`` budget. The tester applies them before the shift and holds them through the capture cycle, so the paths from and to these pins take two core cycles in that mode.
 
-Port budgets count from the mean clock arrival at the registers, so the clock tree's insertion delay is part of the budget inside the block. A core tree rooted at the centre keeps the longest insertion near 1.8 mm of wire.
+Port budgets count from the mean clock arrival at the registers, so the clock tree's insertion delay is part of the budget inside the block. The core tree is rooted beside the ``clk`` pin at the south end of the corridor, so its longest branch runs about 3.6 mm (2.5 mm to the end of the block and 1.1 mm up it). Every gated branch is balanced to one insertion delay, which was 3.9 ns on average at the slow corner in run B6, so the skew between groups in functional and capture mode stays within the skew between the registers of one group.
 
 Throughput
 ~~~~~~~~~~
@@ -268,13 +268,80 @@ A lane needs 32 cycles a window and gets one every LANES slots, so S = ceil(32 /
 Floorplan
 ---------
 
-The outline is a 4:1 rectangle with its long edges on the neighbours, the phase-unwrap engine to the south and the depth output formatter to the north. Its size comes from the first synthesis:
+The outline is a 4:1 rectangle with its long edges on the neighbours, the phase-unwrap engine to the south and the depth output formatter to the north. The twelve SRAMs stand in two rows of six along the long edges: the south row mirrored with its pins up, the north row unmirrored with its pins down, both facing the central channel. Each row is split 3 + 3 by a 200 um corridor at the centre, where the pixel pins, ``clk`` and ``rst_n`` enter from the south and the output pins leave to the north. The register port, the TAP and the BIST engine sit beside the western memories, between lane 0 and the memories, about 0.8 mm from their pins on the west edge.
 
-    core area = (standard-cell area + 12 x 79,720 um2) / 0.52
+Outline
+~~~~~~~
 
-An estimate of 0.75 mm2 of cells gives 3.28 mm2, a core of about 3,620 x 905 um. The twelve SRAMs stand in two rows of six along the long edges: the south row mirrored with its pins up, the north row unmirrored with its pins down, both facing a central channel of about 520 um. A row of six is 2,500 um long, and each row is split 3 + 3 by a 200 um corridor at the centre, where the pixel pins, ``clk`` and ``rst_n`` enter from the south and the output pins leave to the north. Ingress, residual, line-bank control, window, screen and egress sit in the middle of the channel, so the farthest line-bank read travels about 1.6 mm, from the data flops beside each SRAM to the window in a full cycle. The SRAM's own access (6.4 to 6.7 ns at the slow corner) ends in those flops, which leave no time for wire. The lanes sit on both sides of the centre. The register port, the TAP and the BIST engine sit at the west end behind their pins.
+The first synthesis sized the core at 52% utilization, which gave a die of 4,977.60 x 1,262.52 um (6,284,320 um2). That area is the specification's outline goal, and the die is frozen as an exact 4:1 rectangle inside it. The figures below are fixed in the floorplan stage and no longer follow the synthesis.
 
-Signals use Metal1 to Metal5, with no signal over an SRAM, so Metal5 over the macros is left to the grid. The grid has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps. TopMetal2 belongs to the chip. VDD and VSS each enter at five points on TopMetal1, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die width near mid-height, where the chip's TopMetal2 straps cross.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - derivation
+   * - ideal die
+     - 5,013.7 x 1,253.4 um
+     - 4:1 at 6,284,320 um2
+   * - core height
+     - 1,228.50 um
+     - 325 rows of 3.78 um, the most that keeps the die inside the goal
+   * - die height
+     - 1,251.18 um
+     - core height and two margins of 11.34 um (three rows)
+   * - core width
+     - 4,984.32 um
+     - 10,384 sites of 0.48 um, the most whose die width stays within 4 x 1,251.18 um
+   * - die width
+     - 5,004.48 um
+     - core width and two margins of 10.08 um (21 sites)
+   * - die
+     - 6,261,505 um2, ratio 3.9998
+     - 99.6% of the goal
+   * - utilization
+     - 52.2%
+     - the frozen netlist's cells and memories over the core
+
+One more row (326) would give a die of 5,019.84 x 1,254.96 um, 0.2% over the goal. The margins are whole sites and rows, so the rows start on the core edge.
+
+Placement
+~~~~~~~~~
+
+The three fit lanes hold 58% of the cell area, and each talks to the rest of the block only over the column and screen buses and its result port. The SRAM's own access (6.4 to 6.7 ns at the slow corner) ends in the data flops of its wrapper, which leave no time for wire, so those flops must stand at the macro's pins. Read data then travels in a full cycle from the wrapper to the window, at most about 1.6 mm. Global placement therefore works with exclusive regions, which are removed again before legalization and the later repairs, since OpenROAD's detailed placer treats a region as a fence that new buffers could not enter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - extent (core coordinates, um)
+     - cells
+     - fill at placement
+   * - lane 0
+     - west core edge to 320 west of the western memories, full height
+     - fit lane 0
+     - about 52%
+   * - lane 2
+     - from the end of lane 0 to 967 east of the western memories' west edge, inside the channel less the wrapper bands
+     - fit lane 2
+     - about 60%
+   * - lane 1
+     - 320 east of the eastern memories to the east core edge, full height
+     - fit lane 1
+     - about 52%
+   * - wrapper band (12)
+     - the memory's width, 80 deep in front of its pins after the 10 um keep-out
+     - the memory's wrapper (``krems_sram_512x32``)
+     - about 60%
+
+The screen, window, residual, ingress, egress, line-bank control and the port buffers are placed freely in the rest of the channel, between lane 2 and lane 1 (about 2,100 um wide), and the register port, TAP and BIST engine in the strips beside the western memories. That leaves the centre at about 52%, where run B6 held the same logic and all twelve wrappers at about 75% and its global routes overflowed at the south corridor mouth. Each corridor and 190 um of the channel in front of it hold at most 30% of cells, which leaves its mouth to the pixel and output port buffers and the clock root.
+
+Lanes 0 and 2 share the gate of shift group 2 in the RTL, so both sit at the west. Scan insertion then moves flops between groups, cloning gates as needed, until no group holds more than a quarter of the scan flops. Lane 2 ends about 300 um short of the corridor. The scan chains of each group run east along one band of its flops and back west along the next, so each chain starts and ends at the group's western edge. Groups whose flops lie in the centre and east (1 and 3) still end about 2.3 mm from the scan ports, against up to 4.5 mm when the chains were read from west to east. The scan ports are timed on their group's shift clock in shift mode and on ``clk`` in the other modes, with 40% of the period outside the block.
+
+Routing and grid
+~~~~~~~~~~~~~~~~
+
+Signals use Metal1 to Metal5, with no signal over an SRAM, so Metal5 over the macros is left to the grid. The grid has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and vertical TopMetal1 straps. The Metal5 straps are 2 um wide, one VDD and one VSS every 52.92 um, so they take 8% of Metal5 and leave the rest to signals. TopMetal2 belongs to the chip. VDD and VSS each enter at five points on TopMetal1, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die width near mid-height, where the chip's TopMetal2 straps cross. Detailed routing starts only when no global route of the block, the incremental ones included, has an overflowing edge.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -311,7 +378,7 @@ The planned size was about 32,000 cells with four lanes, with budgets of 5,500 c
      - 1,500
      - 1,364 (first synthesis)
 
-LANES is therefore 3, the least that meets the pixel rate, which gives 179,805 cells in the flow's synthesis (run P8) and 204,449 after placement (run P10). The planned size is corrected to that figure until the lanes shrink. It is above the specification's ceiling, so the size is an open item. The two changes that the solver's schedule allows are narrower numerator products and one solver shared by two lanes.
+LANES is therefore 3, the least that meets the pixel rate, which gives 179,805 cells in the flow's synthesis (run P8) and 204,449 after placement (run P10). The specification's planned size was corrected at RTL freeze to about 180,000 cells, the three lanes' synthesis, with a ceiling of twice that (360,000 cells). The two changes that the solver's schedule allows, narrower numerator products and one solver shared by two lanes, are left for a later revision.
 
 RTL freeze
 ----------

@@ -192,8 +192,8 @@ for {set step 0} {$step < 20} {incr step} {
 # timing repair after the tree
 # The port budgets follow the tree, so the constraints are read again once it
 # stands. Setup repair is bounded while the logic is still being re-pipelined
-# (SETUP_PASSES). Hold is repaired last and may cost setup, because the setup
-# misses of the present netlist would otherwise keep every hold buffer out.
+# (SETUP_PASSES). Hold is repaired last and may not cost setup: in B6 the
+# global route stage's hold repair, allowed to, left setup at -4.45 ns.
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
@@ -204,7 +204,7 @@ set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES)
 if {$setup_passes > 0} {
   repair_timing -setup -setup_margin 0.0 -repair_tns 0 -skip_last_gasp -max_passes $setup_passes
 }
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 global_connect

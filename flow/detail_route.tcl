@@ -1,5 +1,22 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
+
+# no overflow in any global route
+set handle [open $build/reports/global_route_overflow.txt]
+set routes [split [string trim [read $handle]] "\n"]
+close $handle
+if {[llength $routes] < 3} {
+  error "global route overflow record holds [llength $routes] routes"
+}
+foreach route $routes {
+  if {[llength $route] != 2 || ![string is integer -strict [lindex $route 1]]} {
+    error "unreadable global route overflow record: $route"
+  }
+  if {[lindex $route 1] > 0} {
+    error "global route [lindex $route 0] overflowed [lindex $route 1] edges, so detailed routing does not start"
+  }
+}
+
 load_stage 5_1_global_route
 set_propagated_clock [all_clocks]
 file mkdir $build/reports

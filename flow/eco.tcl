@@ -94,7 +94,7 @@ for {set step 0} {$step < 4} {incr step} {
     -buffer_name shift_enable_eco_delay_$step -net_name shift_enable_eco_clock_$step
 }
 repair_timing -setup -sequence sizeup,swap -setup_margin 0.0 -skip_last_gasp -max_passes 3
-repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+repair_timing -hold -hold_margin 0.03
 
 # Only new and resized cells move in legalization.
 set locked {}

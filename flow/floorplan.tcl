@@ -17,9 +17,9 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 # outline
-# The core holds the synthesized cells and the twelve memories at 52 percent,
-# as a 4:1 rectangle. Width and height are snapped to the 0.48 um site and the
-# 3.78 um row, and so are the margins, or the rows would not start on the core edge.
+# The die is frozen as a 4:1 rectangle inside the outline goal; the figures
+# are derived in the plan (Floorplan, Outline). The memories and cells are
+# still summed, so that the log shows the utilization they give.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -33,14 +33,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $sram_area) / 0.52}]
-set core_width [expr {round(sqrt(4.0 * $core_area) / 0.48) * 0.48}]
-set core_height [expr {round(sqrt($core_area / 4.0) / 3.78) * 3.78}]
+set core_width 4984.32
+set core_height 1228.50
 set margin_x 10.08
 set margin_y 11.34
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "cells %.0f um2, memories %.0f um2, core %.2f x %.2f um" $cell_area $sram_area $core_width $core_height]
+puts [format "cells %.0f um2, memories %.0f um2, core %.2f x %.2f um, utilization %.3f" \
+  $cell_area $sram_area $core_width $core_height [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -85,16 +85,31 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 pin_access
+file delete $build/reports/congestion.rpt
 global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
 
+# overflow of each route
 # The congestion report holds one marker for each overflowing edge, and is
-# not written at all when there is none.
-set overflow 0
-if {[file exists $build/reports/congestion.rpt]} {
-  set handle [open $build/reports/congestion.rpt]
-  set overflow [llength [lsearch -all [split [read $handle] "\n"] "violation type*"]]
-  close $handle
+# not written at all when there is none. Every route of this stage is counted,
+# the incremental ones too, and detailed routing starts only when all are zero
+# (the incremental routes of B6 overflowed 1,066 edges after a clean first
+# route).
+set overflow_log [open $build/reports/global_route_overflow.txt w]
+
+proc count_overflow {route report} {
+  set overflow 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    set overflow [llength [lsearch -all [split [read $handle] "\n"] "violation type*"]]
+    close $handle
+  }
+  puts $::overflow_log "$route $overflow"
+  flush $::overflow_log
+  puts "global route overflow, $route: $overflow edges"
+  return $overflow
 }
+
+set overflow [count_overflow first $build/reports/congestion.rpt]
 
 estimate_parasitics -global_routing
 report_corners "global route"
@@ -114,7 +129,9 @@ foreach round $trim_rounds {
   global_route -start_incremental -allow_congestion
   trim_leaves $leaf_targets route_$round
   detailed_placement
-  global_route -end_incremental -allow_congestion
+  file delete $build/reports/congestion_trim_$round.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_trim_$round.rpt
+  count_overflow trim_$round $build/reports/congestion_trim_$round.rpt
   estimate_parasitics -global_routing
 }
 report_corners "after leaf trimming"
@@ -134,15 +151,11 @@ source flow/memory_inputs.tcl
 global_route -start_incremental -allow_congestion
 buffer_memory_inputs route
 repair_design -slew_margin 20 -cap_margin 25
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_timing -hold -hold_margin 0.05
 detailed_placement
+file delete $build/reports/congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
-set repair_overflow 0
-if {[file exists $build/reports/congestion_repair.rpt]} {
-  set handle [open $build/reports/congestion_repair.rpt]
-  set repair_overflow [llength [lsearch -all [split [read $handle] "\n"] "violation type*"]]
-  close $handle
-}
+set repair_overflow [count_overflow repair $build/reports/congestion_repair.rpt]
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
@@ -153,12 +166,15 @@ check_antennas -report_file $build/reports/antennas_global_route.rpt
 # (EST-0005 on the B3 database), so the block is routed once more with its
 # diodes in place.
 grt::clear_route_guides
+file delete $build/reports/congestion_final.rpt
 global_route -allow_congestion -congestion_report_file $build/reports/congestion_final.rpt
+set final_overflow [count_overflow final $build/reports/congestion_final.rpt]
+close $overflow_log
 
 estimate_parasitics -global_routing
 report_design_area
 report_corners "after repair"
-puts "global route: $overflow congestion markers, $repair_overflow after the repair"
+puts "global route: $overflow overflowing edges, $repair_overflow after the repair, $final_overflow at the last route"
 
 write_guides $build/route.guide
 write_db $build/5_1_global_route.odb

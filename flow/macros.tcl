@@ -54,10 +54,13 @@ foreach name $memories index {0 1 2 3 4 5 6 7 8 9 10 11} {
 # closes the narrow gaps inside each group of three.
 cut_rows -halo_width_x 20 -halo_width_y 10
 
-# The corridors carry the pixel pins and the clock root. They are kept half empty
-# so that the placer does not crowd their mouths.
-create_blockage -region [list $west_edge $core_bottom $east_edge [expr {$core_bottom + $memory_height}]] -max_density 50
-create_blockage -region [list $west_edge $north_bottom $east_edge $core_top] -max_density 50
+# corridor mouths
+# The corridors carry the pixel pins and the clock root. In B6 the centre
+# logic crowded the south mouth and global routing overflowed there, so each
+# corridor and 190 um of the channel in front of it are kept at 30 percent.
+set mouth 190.0
+create_blockage -region [list $west_edge $core_bottom $east_edge [expr {$core_bottom + $memory_height + $mouth}]] -max_density 30
+create_blockage -region [list $west_edge [expr {$north_bottom - $mouth}] $east_edge $core_top] -max_density 30
 
 foreach name $memories {
   set inst [$block findInst $name]

@@ -31,35 +31,37 @@ foreach net $scan_port_nets {
   $net setDoNotTouch 0
 }
 
-# lane regions
-# In B5 the placer spread each fit lane over the whole core (lane 2's solver
-# from x = 0 to 5,000 um, lane 0's solver beside the screen at the east end
-# and the rest of lane 0 at the west end). The lane clock trees then hung leaf
-# buffers up to 1.3 mm from their parents, ran late at the fast corner, and the
-# hold repair put delay cells on the lanes' setup-critical paths. Each lane
-# talks to the rest of the block over the narrow screen bus and its result
-# port, so it is given a region of its own for global placement: lane 0 at the
-# west end, lane 2 beside it between the western memories (lanes 0 and 2 share
-# shift group 2), lane 1 at the east end. The window, screen and the rest stay
-# between the eastern memories, beside the pixel pins at the centre. Placed
-# slack went from -0.74 ns (B5) to +0.055 ns (B6). The global placer's
-# multi-region run stops on a divergence check near an overflow of 0.19
-# (GPL-0324) and keeps its best snapshot; legalization then cost 0.17 ns,
-# which the repair after it won back. OpenROAD's detailed placer treats
-# every region as a fence, which new repair, tree and hold cells could not
-# enter, so the regions are removed again once global placement has put the
-# lanes' cells inside them.
-proc lane_regions {} {
+# placement regions
+# In B5 the placer spread each fit lane over the whole core, and the lane
+# trees hung leaf buffers up to 1.3 mm from their parents. Each lane talks to
+# the rest of the block over the narrow screen bus and its result port, so in
+# B6 it got a region of its own: lane 0 at the west end, lane 2 between the
+# western memories (lanes 0 and 2 share shift group 2), lane 1 at the east end.
+# Placed slack went from -0.74 to +0.055 ns, but the centre then held the
+# screen, window, residual, ingress and all twelve memory wrappers at about
+# 75 percent, and global routing overflowed at the south corridor mouth.
+# Now each lane fills 52 to 60 percent of its region, lane 2 ends 300 um short
+# of the corridor, and each memory wrapper gets a band 80 um deep in front of
+# its own pins. The rest of the centre logic is placed freely between lane 2
+# and lane 1, at about 52 percent. A region must be one rectangle and must not
+# reach over a memory: an L-shaped region in B6a put lane cells onto the
+# memories. OpenROAD's detailed placer treats every region as a fence, which
+# new repair, tree and hold cells could not enter, so the regions are removed
+# again once global placement has put their cells inside them.
+proc placement_regions {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
+  set um [ord::microns_to_dbu 1]
   set west 1e9
   set east 0
   set south 0
   set north 1e9
+  set memories {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
+    lappend memories $inst
     set box [$inst getBBox]
     set west [expr {min($west, [$box xMin])}]
     set east [expr {max($east, [$box xMax])}]
@@ -69,49 +71,62 @@ proc lane_regions {} {
       set north [expr {min($north, [$box yMin])}]
     }
   }
-  set um [ord::microns_to_dbu 1]
+
   # rows are cut 10 um in front of each memory
   set south [expr {$south + 10 * $um}]
   set north [expr {$north - 10 * $um}]
+  set band [expr {80 * $um}]
   set xl [$core xMin]
   set xh [$core xMax]
   set yl [$core yMin]
   set yh [$core yMax]
-  # One rectangle a lane, each about 1.13 mm2 for 0.53 mm2 of cells at
-  # placement (47%). The global placer takes a region as its bounding box, so
-  # a region must not reach over a memory: an L-shaped region in the first
-  # run of B6 put lane 2's cells onto the memories, and legalization then
-  # piled them in front of the memory rows.
   set boxes [dict create \
-    0 [list [list $xl $yl [expr {$west - 190 * $um}] $yh]] \
-    2 [list [list [expr {$west - 190 * $um}] $south [expr {$west + 1160 * $um}] $north]] \
-    1 [list [list [expr {$east + 192 * $um}] $yl $xh $yh]]]
-  set count [dict create 0 0 1 0 2 0]
-  foreach lane {0 1 2} {
-    set region [odb::dbRegion_create $block lane$lane]
-    $region setRegionType EXCLUSIVE
-    foreach box [dict get $boxes $lane] {
-      odb::dbBox_create $region {*}$box
-      puts [format "lane %d region: %.2f %.2f %.2f %.2f" $lane {*}[lmap v $box {expr {$v / double($um)}}]]
+    lane0 [list $xl $yl [expr {$west - 320 * $um}] $yh] \
+    lane2 [list [expr {$west - 320 * $um}] [expr {$south + $band}] [expr {$west + 967 * $um}] [expr {$north - $band}]] \
+    lane1 [list [expr {$east + 320 * $um}] $yl $xh $yh]]
+  set members [dict create]
+  foreach inst $memories {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    set prefix [string range $name 0 [string last / $name]]
+    if {[$box yMin] == [$core yMin]} {
+      dict set boxes $prefix [list [$box xMin] $south [$box xMax] [expr {$south + $band}]]
+    } else {
+      dict set boxes $prefix [list [$box xMin] [expr {$north - $band}] [$box xMax] $north]
     }
-    set group [odb::dbGroup_create $region lane$lane]
-    dict set groups $lane $group
+  }
+
+  set groups [dict create]
+  dict for {key box} $boxes {
+    set region [odb::dbRegion_create $block [regsub -all {[^A-Za-z0-9_]} $key _]]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$box
+    dict set groups $key [odb::dbGroup_create $region [$region getName]]
+    dict set members $key 0
   }
   foreach inst [$block getInsts] {
-    if {[regexp {^gen_lane\\\[(\d)\\\]\.u_lane/} [$inst getName] -> lane]} {
-      [dict get $groups $lane] addInst $inst
-      dict incr count $lane
+    set name [$inst getName]
+    if {[regexp {^gen_lane\\\[(\d)\\\]\.u_lane/} $name -> lane]} {
+      set key lane$lane
+    } elseif {[set slash [string first / $name]] > 0 && [dict exists $groups [string range $name 0 $slash]] &&
+              ![[$inst getMaster] isBlock]} {
+      set key [string range $name 0 $slash]
+    } else {
+      continue
     }
+    [dict get $groups $key] addInst $inst
+    dict incr members $key
   }
-  foreach lane {0 1 2} {
-    puts "lane $lane region: [dict get $count $lane] cells"
-    if {[dict get $count $lane] < 10000} {
-      error "lane $lane: only [dict get $count $lane] cells found for its region"
+  dict for {key box} $boxes {
+    set count [dict get $members $key]
+    puts [format "region %-50s %8.2f %8.2f %8.2f %8.2f  %6d cells" $key {*}[lmap v $box {expr {$v / double($um)}}] $count]
+    if {$count < ([string match lane* $key] ? 10000 : 100)} {
+      error "region $key: only $count cells found"
     }
   }
 }
 
-proc remove_lane_regions {} {
+proc remove_placement_regions {} {
   set block [ord::get_db_block]
   foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
@@ -120,11 +135,11 @@ proc remove_lane_regions {} {
     odb::dbRegion_destroy $region
   }
   if {[llength [$block getRegions]] != 0} {
-    error "lane regions left in the database"
+    error "placement regions left in the database"
   }
 }
 
-lane_regions
+placement_regions
 
 # global placement
 # Timing-driven placement repeats a virtual repair of every net, which took
@@ -138,7 +153,7 @@ if {$::env(TIMING_DRIVEN)} {
   global_placement -density 0.6
 }
 
-remove_lane_regions
+remove_placement_regions
 
 # clock root
 # The four group gates, the shift phase counter and the core reset synchronizer

@@ -252,27 +252,36 @@ foreach group $groups {
 }
 
 # chain order
-# Each group is read in columns 40 um wide, up one column and down the next,
-# and cut into four chains of equal length.
+# Each chain runs east along one band of its group and back west along the
+# band above, so that both ends sit near the scan ports on the west edge
+# (chains read west to east ended up to 4.5 mm from their ports in B6). Inside
+# a band the flops are read in columns 40 um wide, up one column and down the
+# next. The bands hold equal counts, so the four chains stay equal.
 set column [ord::microns_to_dbu 40]
+set bands [expr {2 * $chains_per_group}]
 set chains {}
 foreach group $groups {
-  set keyed {}
+  set placed {}
   foreach name $scan_flops {
     if {[dict get $flop_group $name] == $group} {
       lassign [centre [$block findInst $name]] x y
-      set index [expr {$x / $column}]
-      set key [expr {$index % 2 ? -$y : $y}]
-      lappend keyed [list $name $index $key]
+      lappend placed [list $name $x $y]
     }
   }
-  set ordered [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
-  set size [llength $ordered]
-  set start 0
+  set placed [lsort -integer -index 2 $placed]
+  set size [llength $placed]
   for {set part 0} {$part < $chains_per_group} {incr part} {
-    set end [expr {($part + 1) * $size / $chains_per_group}]
-    set members [lrange $ordered $start [expr {$end - 1}]]
-    set start $end
+    set members {}
+    foreach band [list [expr {2 * $part}] [expr {2 * $part + 1}]] direction {1 -1} {
+      set keyed {}
+      foreach item [lrange $placed [expr {$band * $size / $bands}] [expr {($band + 1) * $size / $bands - 1}]] {
+        lassign $item name x y
+        set index [expr {$direction * ($x / $column)}]
+        set key [expr {$index % 2 ? -$y : $y}]
+        lappend keyed [list $name $index $key]
+      }
+      lappend members {*}[lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
+    }
 
     # a chain never ends on a synchronizer's first stage
     set last [expr {[llength $members] - 1}]
