@@ -192,7 +192,7 @@ The outline frozen at RTL freeze and the placement regions of run B7 were review
 Five cases did not hold:
 
 - F1, shift group 2 holding lanes 0 and 2 (39% of the cell area) against a quarter of the flops. Scan insertion moves flops between groups and clones gates until no group holds more than a quarter of the scan flops, and the scan balance check judges it (chains of 702 and 703 flops in every group on the B6 placement).
-- F3, the shift enable register left free far from the ``scan_en`` pin. Its path from the pin is a capture-mode port path with the 40% budget, and sign-off of B5f found no miss on it. It stays in the sign-off of every run.
+- F3, the shift enable register left free far from the ``scan_en`` pin. Its path from the pin is a capture-mode port path with the 40% budget, which sign-off of B5f met with 2.75 ns to spare at the slow corner. It stays in the sign-off of every run.
 - F4, the 52.2% utilization taken as cells after repair. It is the synthesized netlist's cells and memories over the core, as the floorplan stage reports (0.522).
 - F7, the ``reg_clk`` mux far from the register port. The mux is placed with the register port at the west end (x = 1,075 um in run B6), and the tree stage delays the ``reg_clk`` root to match ``clk`` at the register file.
 - F10, the memories' split supply pins. The grid connects ``VDD!`` and ``VDDARRAY!`` to VDD and crosses them with Metal5 straps, and the IR drop of B5f was 0.58% on VDD.
