@@ -104,6 +104,7 @@ test-flow-checks: $(PLACED)
 ci:
 	python3 -m pytest -q model/test_model.py
 	signoff run signoff/krems_fpf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
+	BENCH_JOBS=$(NUM_CORES) tb/run_bench.sh
 	$(MAKE) $(BUILD)/3_1_place.odb
 	$(MAKE) check-place check-floorplan test-floorplan test-flow-checks fourstate PLACED=$(BUILD)/3_1_place.odb
 	tests/capture/run.sh

@@ -1563,6 +1563,16 @@ module krems_fpf_tb;
 
   task automatic test_mbist();
     longint release_cycle;
+    int fault_memory;
+    logic [13:0] expected;
+
+    // +memory_fault=N: the probe build holds one cell of memory N at 1 during BIST, so that memory alone
+    // must fail. The status is judged only at the end, since FAIL may rise before DONE.
+    fault_memory = -1;
+    void'($value$plusargs("memory_fault=%d", fault_memory));
+    expected = 14'h0001;
+    if (fault_memory >= 0) expected = expected | 14'h0002 | (14'h0004 << fault_memory);
+
     start_up(0);
     tap_step(1'b0, 1'b0);
     tap_ir_scan(IR_MBIST);
@@ -1574,14 +1584,14 @@ module krems_fpf_tb;
     rst_n = 1'b1;
     release_cycle = cycle;
     while (cycle < release_cycle + 1000) @(posedge clk);
-    check_bist_status(14'h0000);
+    if (fault_memory < 0) check_bist_status(14'h0000);
 
     // March C- and the two mask elements need 7168 accesses of a single-port macro
     while (cycle < release_cycle + 6900) @(posedge clk);
-    check_bist_status(14'h0000);
+    if (fault_memory < 0) check_bist_status(14'h0000);
     while (cycle < release_cycle + BIST_CYCLES + 3) @(posedge clk);
     repeat (4) @(posedge tck);
-    check_bist_status(14'h0001);
+    check_bist_status(expected);
     repeat (100) @(posedge clk);
 
     @(negedge clk);

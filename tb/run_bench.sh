@@ -2,7 +2,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
+build=${BENCH_BUILD:-$root/build/tb}
+cores=${BENCH_JOBS:-8}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -12,17 +13,23 @@ mkdir -p "$build"
 cd "$root"
 
 # build, with the flags of the sign-off bench check
+# The probes reach inside the block, which the sign-off bench may not do, so only this build has them.
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -j 8 \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -j "$cores" \
   --top-module krems_fpf_tb -Mdir "$build/obj" -o bench \
-  rtl/*.sv tb/krems_fpf_tb.sv $models > "$build/build.log" 2>&1 \
+  rtl/*.sv tb/krems_fpf_tb.sv tb/krems_fpf_probes.sv $models > "$build/build.log" 2>&1 \
   || { grep -m 20 "%Error" "$build/build.log" || tail -20 "$build/build.log"; exit 1; }
 
-# every run side by side
+# runs of the sign-off bench, and a memory fault that only the probes can plant
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+runs+=("+test=mbist +memory_fault=6")
+
+# every run side by side, BENCH_JOBS at a time if set
+limit=${BENCH_JOBS:-${#runs[@]}}
 for entry in "${runs[@]}"; do
   name=$(echo "$entry" | tr -d '+' | tr ' ' ',')
+  while [ "$(jobs -rp | wc -l)" -ge "$limit" ]; do wait -n || true; done
   # shellcheck disable=SC2086
   "$build/obj/bench" +verilator+seed+1 $entry +period_ns=$period_ns > "$build/run.$name.log" 2>&1 &
 done
@@ -43,7 +50,7 @@ for entry in "${runs[@]}"; do
     grep -m 3 "ERROR" "$log" || true
   fi
   total=$(python3 -c "print(round($total + ${cpu:-0}, 3))")
-  printf "%-18s %-44s cpu %s s\n" "$name" "$verdict" "${cpu:-?}"
+  printf "%-26s %-44s cpu %s s\n" "$name" "$verdict" "${cpu:-?}"
   grep "^FIGURE" "$log" || true
 done
 echo "total cpu $total s"
