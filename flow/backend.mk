@@ -6,7 +6,7 @@ SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # the memory's bit cells are empty in its own GDS
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: scan-chains cts global-route detailed-route fill eco final gds check-scan-balance check-skew test-scan test-skew flush equiv
+.PHONY: scan-chains cts global-route detailed-route fill eco final gds check-scan-balance check-skew test-scan test-skew flush bist-netlist equiv
 
 scan-chains: $(BUILD)/3_3_scan_chains.odb
 cts: $(BUILD)/4_1_cts.odb
@@ -67,10 +67,18 @@ check-scan-balance: $(BUILD)/final.odb
 check-skew: $(BUILD)/final.odb
 	$(OPENROAD) scripts/check_skew.tcl
 
-# chain flush on the final netlist, and its self-test with a wrong chain length
+# chain flush and capture on the final netlist, and their self-tests with a wrong
+# chain length and with scan enables that bypass the shift enable register
 flush: $(BUILD)/final.odb
 	tests/flush/run.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 	SELFTEST=1 tests/flush/run.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
+	SELFTEST=bypass tests/flush/run.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
+
+# memory BIST through the TAP on the final netlist, and its self-test with the
+# R7 memory that ignores its bit mask
+bist-netlist: $(BUILD)/final.odb
+	tests/bist_netlist/run.sh $(BUILD)/final.v
+	SELFTEST=1 tests/bist_netlist/run.sh $(BUILD)/final.v
 
 # functional-mode equivalence of the final netlist with the synthesized one, and
 # its self-test on a netlist with one gate changed

@@ -42,3 +42,16 @@ module sg13g2_dfrbpq_1 (Q, CLK, D, RESET_B);
     end
   end
 endmodule
+
+module sg13g2_dfrbpq_2 (Q, CLK, D, RESET_B);
+  output reg Q;
+  input CLK, D, RESET_B;
+
+  always @(posedge CLK or negedge RESET_B) begin
+    if (!RESET_B) begin
+      Q <= #0.1 1'b0;
+    end else begin
+      Q <= #0.1 D;
+    end
+  end
+endmodule
