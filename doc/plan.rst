@@ -308,7 +308,7 @@ One more row (326) would give a die of 5,019.84 x 1,254.96 um, 0.2% over the goa
 Placement
 ~~~~~~~~~
 
-The three fit lanes hold 58% of the cell area, and each talks to the rest of the block only over the column and screen buses and its result port. The SRAM's own access (6.4 to 6.7 ns at the slow corner) ends in the data flops of its wrapper, which leave no time for wire, so those flops must stand at the macro's pins. Read data then travels in a full cycle from the wrapper to the window, at most about 1.6 mm. Global placement therefore works with exclusive regions, which are removed again before legalization and the later repairs, since OpenROAD's detailed placer treats a region as a fence that new buffers could not enter.
+The three fit lanes hold 58% of the cell area, and each talks to the rest of the block only over the column and screen buses and its result port. The SRAM's own access (6.4 to 6.7 ns at the slow corner) ends in the data flops of its wrapper, which leave no time for wire, so those flops must stand at the macro's pins. Read data then travels in a full cycle from the wrapper to the window, at most about 1.6 mm. Global placement therefore works with an exclusive region for each lane, which is removed again before legalization and the later repairs, since OpenROAD's detailed placer treats a region as a fence that new buffers could not enter. The 66 flops of each memory's wrapper are set in four rows in the 80 um in front of the memory, each below the pin that it serves, and held fixed during global placement, so that the rest of the wrapper gathers behind them. (Exclusive regions of that depth for the wrappers made the global placer diverge.)
 
 .. list-table::
    :header-rows: 1
@@ -329,10 +329,6 @@ The three fit lanes hold 58% of the cell area, and each talks to the rest of the
      - 320 east of the eastern memories to the east core edge, full height
      - fit lane 1
      - about 52%
-   * - wrapper band (12)
-     - the memory's width, 80 deep in front of its pins after the 10 um keep-out
-     - the memory's wrapper (``krems_sram_512x32``)
-     - about 60%
 
 The screen, window, residual, ingress, egress, line-bank control and the port buffers are placed freely in the rest of the channel, between lane 2 and lane 1 (about 2,100 um wide), and the register port, TAP and BIST engine in the strips beside the western memories. That leaves the centre at about 52%, where run B6 held the same logic and all twelve wrappers at about 75% and its global routes overflowed at the south corridor mouth. Each corridor and 190 um of the channel in front of it hold at most 30% of cells, which leaves its mouth to the pixel and output port buffers and the clock root.
 

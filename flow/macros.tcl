@@ -57,7 +57,8 @@ cut_rows -halo_width_x 20 -halo_width_y 10
 # corridor mouths
 # The corridors carry the pixel pins and the clock root. In B6 the centre
 # logic crowded the south mouth and global routing overflowed there, so each
-# corridor and 190 um of the channel in front of it are kept at 30 percent.
+# corridor and 190 um of the channel in front of it are kept at 30 percent
+# for global placement, which removes the blockages when it is done.
 set mouth 190.0
 create_blockage -region [list $west_edge $core_bottom $east_edge [expr {$core_bottom + $memory_height + $mouth}]] -max_density 30
 create_blockage -region [list $west_edge [expr {$north_bottom - $mouth}] $east_edge $core_top] -max_density 30

@@ -40,10 +40,10 @@ foreach net $scan_port_nets {
 # Placed slack went from -0.74 to +0.055 ns, but the centre then held the
 # screen, window, residual, ingress and all twelve memory wrappers at about
 # 75 percent, and global routing overflowed at the south corridor mouth.
-# Now each lane fills 52 to 60 percent of its region, lane 2 ends 300 um short
-# of the corridor, and each memory wrapper gets a band 80 um deep in front of
-# its own pins. The rest of the centre logic is placed freely between lane 2
-# and lane 1, at about 52 percent. A region must be one rectangle and must not
+# Now each lane fills 52 to 60 percent of its region, and lane 2 ends 300 um
+# short of the corridor and leaves 80 um in front of the memories to their
+# wrappers. The rest of the centre logic is placed freely between lane 2 and
+# lane 1, at about 52 percent. A region must be one rectangle and must not
 # reach over a memory: an L-shaped region in B6a put lane cells onto the
 # memories. OpenROAD's detailed placer treats every region as a fence, which
 # new repair, tree and hold cells could not enter, so the regions are removed
@@ -56,12 +56,10 @@ proc placement_regions {} {
   set east 0
   set south 0
   set north 1e9
-  set memories {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    lappend memories $inst
     set box [$inst getBBox]
     set west [expr {min($west, [$box xMin])}]
     set east [expr {max($east, [$box xMax])}]
@@ -73,57 +71,107 @@ proc placement_regions {} {
   }
 
   # rows are cut 10 um in front of each memory
-  set south [expr {$south + 10 * $um}]
-  set north [expr {$north - 10 * $um}]
-  set band [expr {80 * $um}]
+  set south [expr {$south + 90 * $um}]
+  set north [expr {$north - 90 * $um}]
   set xl [$core xMin]
   set xh [$core xMax]
   set yl [$core yMin]
   set yh [$core yMax]
   set boxes [dict create \
-    lane0 [list $xl $yl [expr {$west - 320 * $um}] $yh] \
-    lane2 [list [expr {$west - 320 * $um}] [expr {$south + $band}] [expr {$west + 967 * $um}] [expr {$north - $band}]] \
-    lane1 [list [expr {$east + 320 * $um}] $yl $xh $yh]]
-  set members [dict create]
-  foreach inst $memories {
-    set box [$inst getBBox]
+    0 [list $xl $yl [expr {$west - 320 * $um}] $yh] \
+    2 [list [expr {$west - 320 * $um}] $south [expr {$west + 967 * $um}] $north] \
+    1 [list [expr {$east + 320 * $um}] $yl $xh $yh]]
+  set groups [dict create]
+  foreach lane {0 1 2} {
+    set region [odb::dbRegion_create $block lane$lane]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}[dict get $boxes $lane]
+    dict set groups $lane [odb::dbGroup_create $region lane$lane]
+  }
+  set count [dict create 0 0 1 0 2 0]
+  foreach inst [$block getInsts] {
+    if {[regexp {^gen_lane\\\[(\d)\\\]\.u_lane/} [$inst getName] -> lane]} {
+      [dict get $groups $lane] addInst $inst
+      dict incr count $lane
+    }
+  }
+  foreach lane {0 1 2} {
+    puts [format "lane %d region: %.2f %.2f %.2f %.2f, %d cells" $lane \
+      {*}[lmap v [dict get $boxes $lane] {expr {$v / double($um)}}] [dict get $count $lane]]
+    if {[dict get $count $lane] < 10000} {
+      error "lane $lane: only [dict get $count $lane] cells found for its region"
+    }
+  }
+}
+
+# wrapper flops at their memory
+# The SRAM's access ends in its wrapper's flops, which leave no time for
+# wire. Exclusive regions 80 um deep in front of each memory made the global
+# placer diverge (GPL-0305, first run of B7), so the flops are set in four
+# rows in front of the memory instead, each below the pin it serves, and held
+# fixed while the global placer pulls the rest of the wrapper after them.
+proc anchor_wrapper_flops {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set um [ord::microns_to_dbu 1]
+  set memories [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set name [$inst getName]
+      dict set memories [string range $name 0 [string last / $name]] $inst
+    }
+  }
+  set flops [dict create]
+  foreach inst [$block getInsts] {
     set name [$inst getName]
-    set prefix [string range $name 0 [string last / $name]]
-    if {[$box yMin] == [$core yMin]} {
-      dict set boxes $prefix [list [$box xMin] $south [$box xMax] [expr {$south + $band}]]
-    } else {
-      dict set boxes $prefix [list [$box xMin] [expr {$north - $band}] [$box xMax] $north]
+    set slash [string first / $name]
+    if {$slash > 0 && [dict exists $memories [string range $name 0 $slash]] &&
+        [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      dict lappend flops [string range $name 0 $slash] $inst
     }
   }
 
-  set groups [dict create]
-  dict for {key box} $boxes {
-    set region [odb::dbRegion_create $block [regsub -all {[^A-Za-z0-9_]} $key _]]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region {*}$box
-    dict set groups $key [odb::dbGroup_create $region [$region getName]]
-    dict set members $key 0
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^gen_lane\\\[(\d)\\\]\.u_lane/} $name -> lane]} {
-      set key lane$lane
-    } elseif {[set slash [string first / $name]] > 0 && [dict exists $groups [string range $name 0 $slash]] &&
-              ![[$inst getMaster] isBlock]} {
-      set key [string range $name 0 $slash]
-    } else {
-      continue
+  set anchored {}
+  dict for {prefix memory} $memories {
+    set box [$memory getBBox]
+    set keyed {}
+    foreach flop [dict get $flops $prefix] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach iterm [$flop getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $memory} {
+            set pin [$other getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+          }
+        }
+      }
+      set x [expr {max([$box xMin] + 2 * $um, min($x, [$box xMax] - 12 * $um))}]
+      lappend keyed [list $flop $x]
     }
-    [dict get $groups $key] addInst $inst
-    dict incr members $key
-  }
-  dict for {key box} $boxes {
-    set count [dict get $members $key]
-    puts [format "region %-50s %8.2f %8.2f %8.2f %8.2f  %6d cells" $key {*}[lmap v $box {expr {$v / double($um)}}] $count]
-    if {$count < ([string match lane* $key] ? 10000 : 100)} {
-      error "region $key: only $count cells found"
+    set index 0
+    foreach item [lsort -integer -index 1 $keyed] {
+      lassign $item flop x
+      set row [expr {$index % 4}]
+      if {[$box yMin] == [$core yMin]} {
+        set y [expr {[$box yMax] + (14 + 16 * $row) * $um}]
+      } else {
+        set y [expr {[$box yMin] - (18 + 16 * $row) * $um}]
+      }
+      $flop setLocation $x $y
+      $flop setPlacementStatus FIRM
+      lappend anchored $flop
+      incr index
     }
+    puts "[$memory getName]: $index wrapper flops set at its pins"
   }
+  if {[llength $anchored] < 12 * 60} {
+    error "only [llength $anchored] wrapper flops found"
+  }
+  return $anchored
 }
 
 proc remove_placement_regions {} {
@@ -140,6 +188,7 @@ proc remove_placement_regions {} {
 }
 
 placement_regions
+set wrapper_flops [anchor_wrapper_flops]
 
 # global placement
 # Timing-driven placement repeats a virtual repair of every net, which took
@@ -154,13 +203,48 @@ if {$::env(TIMING_DRIVEN)} {
 }
 
 remove_placement_regions
+foreach flop $wrapper_flops {
+  $flop setPlacementStatus PLACED
+}
+
+# corridor mouths
+# The mouth blockages steer global placement only. The detailed placer takes
+# them as hard, and in the first placement of B7 it pushed the clock root out
+# of the corridor and in front of the memories' pins, so they are removed here
+# and the pixel port buffers are set beside their pins like the clock root.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+set core [$block getCoreArea]
+set index 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(in|out)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set pin [lindex [$bterm getBPins] 0]
+  set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+  set row [expr {$index % 3}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {[[$buffer getMaster] getName] ne "sg13g2_buf_4"} {
+      continue
+    }
+    if {[string match in_* [$bterm getName]]} {
+      set y [expr {[$core yMin] + [ord::microns_to_dbu [expr {4 + 3.78 * $row}]]}]
+    } else {
+      set y [expr {[$core yMax] - [ord::microns_to_dbu [expr {8 + 3.78 * $row}]]}]
+    }
+    $buffer setLocation $x $y
+    incr index
+  }
+}
+puts "pixel port buffers set at their pins: $index"
 
 # clock root
 # The four group gates, the shift phase counter and the core reset synchronizer
 # are moved beside the clk pin, so that the core tree starts at the block's
 # centre. Detailed placement legalizes them there.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
 set clk_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set x [expr {([$clk_pin xMin] + [$clk_pin xMax]) / 2 - [ord::microns_to_dbu 40]}]
 set y [expr {[$core yMin] + [ord::microns_to_dbu 20]}]
