@@ -25,9 +25,9 @@ foreach inst [$block getInsts] {
 # repair on extracted wires
 # Slow memory inputs get their buffers, and slew and capacitance are repaired
 # with the margins of global route (B3 kept three compressor pins over the
-# kit's slew limit at sign-off). Setup is repaired by sizing and pin swaps
-# alone, so that few new cells must fit between routed wires. Hold misses get
-# delay cells. Every repair works from the extraction of the routed block.
+# kit's slew limit at sign-off). Setup and then hold are repaired below, hold
+# with delay cells that may not cost setup. Every repair works from the
+# extraction of the routed block.
 source flow/memory_inputs.tcl
 source flow/clock_groups.tcl
 global_route -start_incremental -allow_congestion
@@ -93,7 +93,12 @@ for {set step 0} {$step < 4} {incr step} {
     -load_pins $shift_clock_pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name shift_enable_eco_delay_$step -net_name shift_enable_eco_clock_$step
 }
-repair_timing -setup -sequence sizeup,swap -setup_margin 0.0 -skip_last_gasp -max_passes 3
+# setup on extracted wires
+# Setup is not repaired at global route, whose wires B6 showed to be far off
+# (1.7 ns lost between the tree and the first route on the same cells). Here
+# every repair move is allowed, on every failing endpoint, from the extraction
+# of the routed block; the new and changed nets are routed again below.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_passes 30
 repair_timing -hold -hold_margin 0.03
 
 # Only new and resized cells move in legalization.
