@@ -39,6 +39,9 @@ global_route -start_incremental -allow_congestion
 # memory pins are buffered once more after it, each memory on its own, since
 # the BIST address nets run from memory to memory.
 buffer_memory_inputs eco
+# Sign-off holds every net under 300 fF, which the library's pin limits do
+# not (two fanout nets of B5f drove 342 fF), so the design gets that limit too.
+set_max_capacitance 0.3 [current_design]
 repair_design -slew_margin 20 -cap_margin 25
 buffer_memory_inputs eco_pins 1
 
