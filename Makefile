@@ -117,20 +117,18 @@ include flow/backend.mk
 include flow/views.mk
 
 # sign-off
-# Every result is rebuilt, then both power variants are signed off side by
-# side and the project's own checks and the hand-off views follow. A failing
-# step does not stop the later ones, so that one run lists every miss; the
-# target fails if any step failed.
-SIGNOFF_JOBS ?= 4
+# Every result is rebuilt, then both power variants are signed off and the
+# project's own checks and the hand-off views follow. A failing step does not
+# stop the later ones, so that one run lists every miss; the target fails if
+# any step failed. The two variants run one after the other: run side by side
+# on B7, with the project's checks beside them, they took the 47 GB machine
+# out of memory and the shift run was killed.
 signoff: final
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/krems_fpf-func \
-	  > build/signoff/krems_fpf-func.log 2>&1 & func_run=$$!; \
-	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -D variant=shift -D power_run=test=shift -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/krems_fpf-shift > build/signoff/krems_fpf-shift.log 2>&1 & shift_run=$$!; \
-	wait $$func_run || status=1; wait $$shift_run || status=1; \
-	tail -n 40 build/signoff/krems_fpf-func.log build/signoff/krems_fpf-shift.log; \
+	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -j $(NUM_CORES) --out build/signoff/krems_fpf-func || status=1; \
+	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -D variant=shift -D power_run=test=shift -j $(NUM_CORES) \
+	  --out build/signoff/krems_fpf-shift || status=1; \
 	for check in check-scan-balance check-skew flush bist-netlist equiv fourstate test-scan test-skew \
 	    check-floorplan test-floorplan views check-views; do \
 	  $(MAKE) $$check || status=1; \
