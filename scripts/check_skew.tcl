@@ -2,7 +2,19 @@ set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/krems_fpf"}
 set database [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build/final.odb"}]
 set limit 0.6
 set ::clock_tree_built 1
-source flow/setup.tcl
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# corners
+# The skew limit holds at the typical corner too, which the flow's own two
+# corners leave out.
+define_corners slow typ fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow ${sram_lib}_slow_1p08V_125C.lib
+read_liberty -corner typ $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty -corner typ ${sram_lib}_typ_1p20V_25C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast ${sram_lib}_fast_1p32V_m55C.lib
 source flow/clock_groups.tcl
 
 set failures 0
@@ -43,7 +55,7 @@ if {[info exists ::env(SPEF_FILE)]} {
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $spef
 }
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   if {[catch {read_spef -corner $corner $spef} message]} {
     check parasitics 0 "cannot read $spef at $corner: $message"
     finish
@@ -54,7 +66,7 @@ set_propagated_clock [all_clocks]
 
 # skew of each shift group at each corner
 set groups [clock_groups::flop_groups]
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   set skews [clock_groups::group_skews $corner $groups]
   foreach group {0 1 2 3} {
     if {![dict exists $skews $group]} {

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [ord::microns_to_dbu 4977.60]
 set height [ord::microns_to_dbu 1262.52]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMin] + $width}] [expr {[$die yMin] + $height}]]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + $width}] [expr {[$die yMin] + $height}]]
 puts "die now [ord::dbu_to_microns $width] x [ord::dbu_to_microns $height] um"
 
 write_db $::env(BAD_DB)
