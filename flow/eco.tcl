@@ -1,10 +1,18 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/report_corners.tcl
-load_stage 6_1_fill
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "6_1_fill"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_2_eco"}]
+load_stage $eco_in
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_1_fill.spef
+
+# parasitics as sign-off reads them
+# Sign-off takes the extraction's capacitance 1.12 times at slow and 0.88 times
+# at fast. Read at 1.0, B7's ECO ended at -0.014 ns in its own timing and
+# sign-off found -0.788 ns.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $build/$eco_in.spef > $build/${eco_in}_$corner.spef
+  read_spef -corner $corner $build/${eco_in}_$corner.spef
 }
 report_corners "before the ECO"
 
@@ -161,4 +169,4 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 report_design_area
-write_db $build/6_2_eco.odb
+write_db $build/$eco_out.odb
