@@ -339,6 +339,58 @@ Routing and grid
 
 Signals use Metal1 to Metal5, with no signal over an SRAM, so Metal5 over the macros is left to the grid. The grid has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and vertical TopMetal1 straps. The Metal5 straps are 2 um wide, one VDD and one VSS every 52.92 um, so they take 8% of Metal5 and leave the rest to signals. TopMetal2 belongs to the chip. VDD and VSS each enter at five points on TopMetal1, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die width near mid-height, where the chip's TopMetal2 straps cross. Detailed routing starts only when no global route of the block, the incremental ones included, has an overflowing edge.
 
+Layout as built
+~~~~~~~~~~~~~~~
+
+Run B7 is the first layout on the frozen outline (runs record, B7). Its figures below come from that run's final database, timed with the parasitics that the skew check extracts (the kit's one set of extraction rules at every corner).
+
+.. image:: ../runs/routed.png
+   :width: 700
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - B7
+   * - die, core
+     - 5,004.48 x 1,251.18 um, 4,984.32 x 1,228.50 um
+   * - standard-cell area, placed / final
+     - 2.42 / 2.70 mm2 (3.65 mm2 with the memories, 60% of the core)
+   * - routing
+     - Metal2 to Metal5, 9.09 m of wire and 1,355,871 vias after detailed routing
+   * - scan
+     - 16 chains of 702 or 703 flops, 2,809 to 2,811 flops a shift group
+
+The core tree is rooted at the ``clk`` pin in the south corridor. The clock root (the four group gates, the phase counter and the core reset synchronizer) stands beside the pin, so two registers of different groups share only the first 0.4 ns of the tree at the slow corner. Below each group gate the tree is built and trimmed per group, and each functional gate (a lane's fit and store gates, the window, egress and gather gates) hangs a branch of its own, balanced to the rest of the group by delay cells at its root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - insertion at slow, min / mean / max (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk``
+     - 11,257
+     - 0.38 / 3.27 / 3.94
+     - 0.25 / 2.15 / 2.55
+     - 0.17 / 1.51 / 1.77
+   * - ``reg_clk``
+     - 224
+     - 3.47 / 3.53 / 3.65
+     - 2.24 / 2.28 / 2.35
+     - 1.55 / 1.58 / 1.64
+   * - ``tck``
+     - 61
+     - 1.33 / 1.41 / 1.46
+     - 0.93 / 0.98 / 1.01
+     - 0.69 / 0.72 / 0.75
+
+The registers at 0.38 ns are the clock root's own. Skew within the shift groups (0 to 3) is 0.795, 0.383, 0.301 and 0.648 ns at slow, 0.458, 0.242, 0.193 and 0.348 ns at typical, and 0.292, 0.161, 0.127 and 0.230 ns at fast. Groups 0 and 3 miss the 0.6 ns limit at slow, each by one or two late flops (a memory wrapper's ``half_q`` flop at 3.94 ns and the MBIST select synchronizer at 3.72 ns in group 0; ``centre_amplitude[0]`` of lane 1 at 3.61 ns in group 3). Without them the groups spread 0.47 and 0.53 ns.
+
+With a mean insertion of 3.27 ns at slow, the 5% derate costs about 0.33 ns of the 8.51 ns period on a path between two registers whose clocks part at the root (late launch and early capture over some 3.3 ns of tree each), against the 0.25 ns of setup uncertainty. The tree's structure limits that share where it matters most. Paths inside a lane, which carry the worst setup slack, share the tree down to the lane's own gate, because each lane lies in one placement region with its own branch, so their uncommon part and the derate on it are shorter. The memory clocks come off the same group trees as their wrapper flops. Paths that cross the block, such as the line-bank reads from the wrappers to the window and the column bus to the lanes, part at the root and carry the full derate.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
