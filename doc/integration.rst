@@ -3,7 +3,7 @@ Krems-FPF integration
 
 Krems-FPF is one flat block in IHP SG13G2 (top module ``krems_fpf``) that classifies the depth stream of the VGA time-of-flight processor at 117.5 MHz. It contains the pixel path with three fit lanes, twelve RM_IHPSG13_1P_512x32_c2_bm_bist line banks, an AXI4-Lite register port, and scan and memory BIST behind an IEEE 1149.1 TAP. This page states what the chip must provide and keep at the boundary of the block. Port functions and registers are specified in the interface page, and the clocks, budgets and floorplan in the plan.
 
-The block is not signed off (see Open items). Measured figures come from run B5f, the last signed-off layout, unless another run is named.
+The block is not signed off (see Open items). Measured figures come from run B7, the first layout on the frozen outline, unless another run is named.
 
 Outline
 -------
@@ -19,14 +19,14 @@ south neighbour   phase-unwrap engine, which drives the pixel input
 north neighbour   depth output formatter, which takes the pixel output
 ================  ======================================================
 
-The twelve SRAMs stand in two rows of six along the long edges. Each row is split 3 + 3 by a 200 um corridor at the centre, through which the pixel input, ``clk`` and ``rst_n`` enter from the south and the pixel output leaves to the north. The register port, the TAP and the scan ports are on the west edge, and the east edge has no pins. No other orientation has been checked. Run B5f was laid out on the previous die of 4,977.60 x 1,262.52 um, and its layout does not fit the frozen outline.
+The twelve SRAMs stand in two rows of six along the long edges. Each row is split 3 + 3 by a 200 um corridor at the centre, through which the pixel input, ``clk`` and ``rst_n`` enter from the south and the pixel output leaves to the north. The register port, the TAP and the scan ports are on the west edge, and the east edge has no pins. No other orientation has been checked.
 
 Signals inside the block use Metal1 to Metal5, and the supply grid ends on TopMetal1. Everything up to TopMetal1 inside the outline belongs to the block. TopMetal2 belongs to the chip and can be routed over the whole block.
 
 Pins
 ----
 
-Signal pins are on Metal2 on the south and north edges and on Metal3 on the west edge. The south and north pins lie within 90 um of the vertical centre line of the die (x = 2,412.24 to 2,592.24 um on the frozen die). The west pins may lie anywhere along the west edge. Exact positions are set at pin placement and are given by the abstract. For reference, in run B5f (previous die) the south pins spanned x = 2,461.9 to 2,515.7 um, the north pins x = 2,473.4 to 2,504.2 um, and the west pins y = 589.3 to 1,260.4 um.
+Signal pins are on Metal2 on the south and north edges and on Metal3 on the west edge. The south and north pins lie within 90 um of the vertical centre line of the die (x = 2,412.24 to 2,592.24 um on the frozen die). The west pins may lie anywhere along the west edge. Exact positions are set at pin placement and are given by the abstract. In run B7 the south pins span x = 2,475.3 to 2,529.0 um, the north pins x = 2,486.8 to 2,517.5 um, and the west pins y = 577.4 to 1,248.6 um.
 
 =================  ======  ======  =========  ==========================================================================
 group              side    layer   direction  ports (width)
@@ -50,7 +50,7 @@ That makes 57 pins on the south edge, 33 on the north edge and 152 on the west e
 Port timing
 ~~~~~~~~~~~
 
-The constraints give each port the share below outside the block (the plan, Timing budgets). Each budget counts from the clock edge at the registers of the block, at the mean insertion delay of its tree. The chip must therefore clock the neighbouring flops with that latency, or the difference comes out of the share outside. Run B5f had a mean insertion delay at slow of 4.22 ns on ``clk``, 4.30 ns on ``reg_clk`` and 1.16 ns on ``tck`` (2.70, 2.70 and 0.73 ns at typical, 1.85, 1.83 and 0.49 ns at fast). The constraints assume that each input is driven by ``sg13g2_buf_4`` and that each port is loaded with 20 fF.
+The constraints give each port the share below outside the block (the plan, Timing budgets). Each budget counts from the clock edge at the registers of the block, at the mean insertion delay of its tree. The chip must therefore clock the neighbouring flops with that latency, or the difference comes out of the share outside. Run B7 has a mean insertion delay at slow of 3.27 ns on ``clk``, 3.53 ns on ``reg_clk`` and 1.41 ns on ``tck`` (2.15, 2.28 and 0.98 ns at typical, 1.51, 1.58 and 0.72 ns at fast). The constraints assume that each input is driven by ``sg13g2_buf_4`` and that each port is loaded with 20 fF.
 
 ======================================  ===========================  ==========================
 ports                                   clock                        outside the block, max
@@ -107,9 +107,9 @@ BYPASS        1111 and all others     1 bit, captures 0
 Scan
 ~~~~
 
-With SCAN_MODE held, all flops are on sixteen chains from ``scan_in[k]`` to ``scan_out[k]``, except the registers of the TAP (61 in run B5f), the two bits of the shift phase counter and the shift enable register. Chains 4g to 4g + 3 belong to shift group g. The scan chain file of run B5f lists 11,242 scan flops in chains of 702 or 703 flops (702, 702, 702 and 703 in group 0, and 702, 703, 703 and 703 in each of groups 1 to 3). The chains are stitched again in each layout, and the tester must use the chain file of the layout that is delivered.
+With SCAN_MODE held, all flops are on sixteen chains from ``scan_in[k]`` to ``scan_out[k]``, except the registers of the TAP (61), the two bits of the shift phase counter and the shift enable register. Chains 4g to 4g + 3 belong to shift group g. The scan chain file of run B7 lists 11,242 scan flops in chains of 702 or 703 flops (702, 702, 702 and 703 in group 0, and 702, 703, 703 and 703 in each of groups 1 to 3). The chains are stitched again in each layout, and the tester must use the chain file of the layout that is delivered.
 
-``scan_en`` is sampled at each rising ``clk`` edge into the shift enable register, which drives the group gates and all scan enables. A value sampled at edge k therefore acts at edge k + 1. Counting the first ``clk`` edge after ``rst_n`` is released as edge 0, group g is clocked only on edges 4n + g while shifting. Each chain shifts at ``clk`` / 4 (29.375 MHz), and one group is clocked on each core edge. Loading the chains of run B5f (703 flops at most) takes 2,812 core cycles (23.9 us). The protocol (the interface page, Scan) is:
+``scan_en`` is sampled at each rising ``clk`` edge into the shift enable register, which drives the group gates and all scan enables. A value sampled at edge k therefore acts at edge k + 1. Counting the first ``clk`` edge after ``rst_n`` is released as edge 0, group g is clocked only on edges 4n + g while shifting. Each chain shifts at ``clk`` / 4 (29.375 MHz), and one group is clocked on each core edge. Loading the chains of run B7 (703 flops at most) takes 2,812 core cycles (23.9 us). The protocol (the interface page, Scan) is:
 
 1. Hold ``rst_n`` and ``reg_rst_n`` low and load SCAN_MODE. Release both with ``clk`` stopped.
 2. Raise ``scan_en`` ahead of edge k. Edge k clocks all groups with the scan enables low, and shifting starts at edge k + 1.
@@ -141,17 +141,17 @@ A good block reads 0x0001.
 Supply
 ------
 
-VDD and VSS each enter the block at five taps on TopMetal1, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die width at mid-height (y = 625.59 um on the frozen die). Each tap is a pin 8 um wide (one strap) and 10 um tall, centred on mid-height on the TopMetal1 strap of its net nearest to the target x. The straps of each net repeat at a pitch of 60 um, which places each tap within 30 um of its target. TopMetal2 straps of the chip must cross the taps and connect down with TopVia2. The exact tap positions of the next layout will be given by its abstract. The positions of run B5f belong to the previous die (4,977.60 um wide, mid-height 631.26 um) and are listed for reference only.
+VDD and VSS each enter the block at five taps on TopMetal1, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die width at mid-height (y = 625.59 um on the frozen die). Each tap is a pin 8 um wide (one strap) and 10 um tall, centred on mid-height on the TopMetal1 strap of its net nearest to the target x. The straps of each net repeat at a pitch of 60 um, which places each tap within 30 um of its target. TopMetal2 straps of the chip must cross the taps and connect down with TopVia2. The abstract gives the exact positions. Those of run B7 are in the table, with the positions of run B5f on the previous die (4,977.60 um wide, mid-height 631.26 um) for reference.
 
-========  ==================  ==========================================
-fraction  target x (um)       run B5f, previous die, VDD / VSS x (um)
-========  ==================  ==========================================
-0.1       500.45              522.08 / 510.08
-0.3       1,501.34            1,482.08 / 1,470.08
-0.5       2,502.24            2,502.08 / 2,490.08
-0.7       3,503.14            3,462.08 / 3,510.08
-0.9       4,504.03            4,482.08 / 4,470.08
-========  ==================  ==========================================
+========  ==================  ========================  ==========================================
+fraction  target x (um)       run B7, VDD / VSS x (um)  run B5f, previous die, VDD / VSS x (um)
+========  ==================  ========================  ==========================================
+0.1       500.45              522.08 / 510.08           522.08 / 510.08
+0.3       1,501.34            1,482.08 / 1,530.08       1,482.08 / 1,470.08
+0.5       2,502.24            2,502.08 / 2,490.08       2,502.08 / 2,490.08
+0.7       3,503.14            3,522.08 / 3,510.08       3,462.08 / 3,510.08
+0.9       4,504.03            4,482.08 / 4,530.08       4,482.08 / 4,470.08
+========  ==================  ========================  ==========================================
 
 The current per tap is estimated from the sign-off power of run B5f at 1.2 V, divided evenly over the five taps of each rail. All figures in this table are estimates, because the power is computed at the typical corner only, with the memories' typical model and without glitch power.
 
@@ -182,21 +182,18 @@ SDC, one per mode (func, shift, capture, mbist)        mode constraints, which s
 ``krems_fpf_scan.json``                                chain ports, group, length and flops in shift order, with the flops kept off the chains
 =====================================================  ====================================================================================================
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The mode SDCs name cells inside the block and apply to the netlist, not to the Liberty models. The DRC and LVS of run B5f checked the SRAM as a black box. No views exist yet for run B5f. Its layout is on the previous die, and the first views for the chip will come from the next layout.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The mode SDCs name cells inside the block and apply to the netlist, not to the Liberty models. The DRC and LVS of run B7 checked the SRAM as a black box. The views of run B7 were built and passed their check (134 port paths of the slow model within 0.01 ps of flat timing).
 
 Open items
 ----------
 
-Run B5f ended ``SIGNOFF OPEN`` in both power variants. The following items are open:
+The block is not signed off. Run B7, the first layout on the frozen outline, ended its func sign-off with 26 checks passed and these items open:
 
-- Setup at slow misses by 2.41 ns in func, capture and mbist and by 0.98 ns in shift (run B5f). Hold is met in all modes (+0.013 ns). The lane-region placement of run B6 reached -0.40 ns after the tree and hold repair with placement parasitics, but its global route overflowed at the south corridor mouth (1,066 edges) and it was stopped before detailed routing.
-- Four flop clock pins are over the clock slew limit of 150 ps at typical, the worst at 194 ps (run B5f).
-- Five memory input edges are over 0.595 ns at slow (worst 0.755 ns), and two fanout nets are over 300 fF (342 fF at slow, 310 fF at typical) (run B5f).
-- Skew within shift groups 0, 2 and 3 is 0.756, 0.989 and 0.665 ns at slow against 0.6 ns, and all four groups are within it at fast (run B5f). After the tree of run B6 the worst group was at 0.594 ns with placement parasitics.
-- The size of 169,310 cells with buffers and ties aside (run B5f) was open at its sign-off against the ceiling of 96,000 cells then in force. The planned size was corrected at RTL freeze to about 180,000 cells with a ceiling of 360,000, and no sign-off has yet run against it.
-- DRC ran the main decks of the kit only, and the extra rules and density were not checked (run B5f).
-- No layout has yet been made on the frozen outline.
+- Setup at slow misses by 0.79 ns in func, capture and mbist and by 1.08 ns in shift. The typical and fast corners meet setup in every mode.
+- One pixel input path misses hold at fast by 5 ps (``in_amplitude[11]``). Every internal path meets hold.
+- Four flop clock pins of lane 1 are over the 150 ps slew limit at typical (248 ps worst).
+- Fifteen memory BIST inputs are over their edge limit at slow (2.30 ns worst), two nets are over 300 fF (415 fF) and one tree buffer drives 16 sinks against 8.
+- Skew within shift groups 0 and 3 is 0.795 and 0.648 ns at slow against 0.6 ns. Typical and fast are within the limit in every group.
+- DRC ran the main decks of the kit only, and the extra rules and density were not checked.
 
-The sign-off equivalence check now holds the four gate-enable pins that the shift enable register drives, and in a run of that check alone it proved all 11,307 registers of run B5f equal to the synthesized netlist.
-
-The figures on this page were read from the sign-off of run B5f in both power variants, its project checks, its scan chain file and its final database (pin and tap positions, and the tap currents of its IR analysis). Not run for this page: a layout or sign-off on the frozen die, ``make views``, and a timing analysis of the paths between ``clk`` and ``reg_clk`` with a phase offset between the two clocks.
+Run B7e repeats B7's ECO stage with the fixes for the first two items (runs record, B7). The views on this page are built by ``make views`` from the final database of the layout that is delivered. They were built and checked on run B7, whose tap positions and pins they carry. Figures from run B5f on this page (port latencies, tap currents) belong to the previous die and remain estimates for the frozen one.
