@@ -71,14 +71,18 @@ if {"func" in $modes} {
       }
     }
   }
+  # cells off their rows touch no rail before legalization
+  set global_only [expr {[file tail $placed] eq "3_1_place.odb"}]
   foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {$global_only} {
+      puts "SKIP $net grid connectivity: global placement is not legalized, which is judged on the legalized database"
+    } elseif {[catch {check_power_grid -net $net} message]} {
       lappend failures "$net: $message"
     }
   }
 
   # placement legality
-  if {[file tail $placed] eq "3_1_place.odb"} {
+  if {$global_only} {
     puts "SKIP placement legality: global placement is not legalized, which is judged on the legalized database"
   } elseif {[catch {check_placement} message]} {
     lappend failures "check_placement: $message"

@@ -269,6 +269,9 @@ if {![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -max_passes 100
 }
 
+# supplies of the repair's new buffers, which the checks of CI read here
+global_connect
+
 report_design_area
 report_worst_slack -max
 report_tns
