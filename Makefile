@@ -120,14 +120,15 @@ include flow/views.mk
 # Every result is rebuilt, then both power variants are signed off and the
 # project's own checks and the hand-off views follow. A failing step does not
 # stop the later ones, so that one run lists every miss; the target fails if
-# any step failed. The two variants run one after the other: run side by side
-# on B7, with the project's checks beside them, they took the 47 GB machine
-# out of memory and the shift run was killed.
+# any step failed. The two variants run one after the other, on four cores
+# each: side by side, and alone on eight cores, the shift run took the 47 GB
+# machine out of memory on B7 (several 15 GB analysis processes at once).
+SIGNOFF_JOBS ?= 4
 signoff: final
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -j $(NUM_CORES) --out build/signoff/krems_fpf-func || status=1; \
-	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -D variant=shift -D power_run=test=shift -j $(NUM_CORES) \
+	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/krems_fpf-func || status=1; \
+	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -D variant=shift -D power_run=test=shift -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/krems_fpf-shift || status=1; \
 	for check in check-scan-balance check-skew flush bist-netlist equiv fourstate test-scan test-skew \
 	    check-floorplan test-floorplan views check-views; do \
