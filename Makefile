@@ -121,7 +121,7 @@ include flow/views.mk
 # project's own checks and the hand-off views follow. A failing step does not
 # stop the later ones, so that one run lists every miss; the target fails if
 # any step failed. The two variants run one after the other, on four cores
-# each: side by side, and alone on eight cores, the shift run took the 47 GB
+# each: side by side, and on eight cores beside a 12 GB ECO run, the shift run took the 47 GB
 # machine out of memory on B7 (several 15 GB analysis processes at once).
 SIGNOFF_JOBS ?= 4
 signoff: final
