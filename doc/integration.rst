@@ -196,4 +196,4 @@ The block is not signed off. Run B7, the first layout on the frozen outline, end
 - Skew within shift groups 0 and 3 is 0.795 and 0.648 ns at slow against 0.6 ns. Typical and fast are within the limit in every group.
 - DRC ran the main decks of the kit only, and the extra rules and density were not checked.
 
-Run B7e repeats B7's ECO stage with the fixes for the first two items (runs record, B7). The views on this page are built by ``make views`` from the final database of the layout that is delivered. They were built and checked on run B7, whose tap positions and pins they carry. Figures from run B5f on this page (port latencies, tap currents) belong to the previous die and remain estimates for the frozen one.
+Run B7e repeats B7's ECO stage with the fixes for the first two items (runs record, B7e); it was stopped before its final stage. The views on this page are built by ``make views`` from the final database of the layout that is delivered. They were built and checked on run B7, whose tap positions and pins they carry. Figures from run B5f on this page (port latencies, tap currents) belong to the previous die and remain estimates for the frozen one.
