@@ -1,4 +1,4 @@
-"""Capture check helpers: netlist.py probes NETLIST CHAINS OUT.vh | bypass NETLIST OUT.v"""
+"""Capture check inputs: netlist.py probes NETLIST CHAINS OUT.vh | bypass NETLIST OUT.v"""
 import re
 import sys
 
