@@ -38,7 +38,10 @@ $(BUILD)/synth.v: $(VERILOG_FILES) $(sort $(dir $(VERILOG_FILES))) flow/config.m
 
 # layout stages
 # Each stage reads the previous stage's database and writes its own.
-STAGE_INPUTS = flow/setup.tcl $(CONSTRAINTS)
+# The stages read the flow's constraints only; the sign-off modes' files are
+# not their inputs.
+FLOW_CONSTRAINTS = $(addprefix constraints/,flow.sdc clocks.tcl ports.tcl crossings.tcl select_pins.tcl)
+STAGE_INPUTS = flow/setup.tcl $(FLOW_CONSTRAINTS)
 RUN_STAGE = mkdir -p $(BUILD)/logs && $(OPENROAD) -log $(BUILD)/logs/$(basename $(@F)).log $< > /dev/null
 
 $(BUILD)/2_1_floorplan.odb: flow/floorplan.tcl $(BUILD)/synth.v $(STAGE_INPUTS)

@@ -24,8 +24,16 @@ foreach gate [get_pins -hierarchical *u_clocking*gen_group*/GCLK] {
   # group gate output: rises on core edge 4n + group
   create_generated_clock -name shift_clk$group -source [get_ports clk] -edges $edges $gate
   # The gated core clock must not also pass the gate, or every register would be
-  # timed on clk as well as on its own shift clock.
-  set_sense -type clock -stop_propagation -clocks [get_clocks clk] $gate
+  # timed on clk as well as on its own shift clock. It is stopped at the loads
+  # of the gate's output, not at the output itself: stopped there, clk no
+  # longer reached the generated clock's pin (STA-1062), each shift clock
+  # started with no latency at the gate, and the tree from the clock pin to the
+  # four gates was left out. The groups' trees are balanced against that part
+  # (group 0's gate sits early and has nine delay buffers behind it), so B7's
+  # shift timing read 1.3 ns of skew between groups 0 and 1 that the clock
+  # does not have (-1.08 ns setup; -0.26 ns with the tree counted).
+  set_sense -type clock -stop_propagation -clocks [get_clocks clk] \
+    [get_pins -of_objects [get_nets -of_objects $gate] -filter "direction==input"]
   set_clock_uncertainty -setup 0.25 [get_clocks shift_clk$group]
   set_clock_uncertainty -hold 0.05 [get_clocks shift_clk$group]
 }

@@ -41,7 +41,7 @@ $(BUILD)/6_1_fill.spef: flow/extract.tcl $(BUILD)/6_1_fill.odb $(STAGE_INPUTS)
 # The ECO runs twice: the second round repairs what the routes of the first
 # left (B7's rerouted BIST enable nets reached 2.3 ns edges at slow), from a
 # new extraction.
-$(BUILD)/6_2_eco.odb: flow/eco.tcl flow/extract.tcl $(BUILD)/6_1_fill.odb $(BUILD)/6_1_fill.spef $(STAGE_INPUTS)
+$(BUILD)/6_2_eco.odb: flow/eco.tcl flow/clock_eco.tcl flow/extract.tcl $(BUILD)/6_1_fill.odb $(BUILD)/6_1_fill.spef $(STAGE_INPUTS)
 	mkdir -p $(BUILD)/logs
 	ECO_IN=6_1_fill ECO_OUT=6_2_eco_1 $(OPENROAD) -log $(BUILD)/logs/6_2_eco_1.log flow/eco.tcl > /dev/null
 	STAGE=6_2_eco_1 $(OPENROAD) -log $(BUILD)/logs/6_2_extract.log flow/extract.tcl > /dev/null

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/report_corners.tcl
+source flow/clock_eco.tcl
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "6_1_fill"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_2_eco"}]
 load_stage $eco_in
@@ -76,6 +77,10 @@ foreach name [dict keys $slow_leaves] {
 }
 puts "clock leaf drivers sized up: $clock_sizes"
 
+# clock cells away from their loads, and tree buffers over the fanout limit
+puts "leaf trim cells moved to their loads: [clock_eco::place_trim_cells 100]"
+puts "tree buffers split: [clock_eco::split_fanout 8]"
+
 # shift enable clock
 # In capture mode the shift enable register counts as a port register, and B5
 # clocked it 0.648 ns before the port registers' mean (0.5 ns allowed). Buffers
@@ -112,11 +117,11 @@ for {set step 0} {$step < 4} {incr step} {
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_passes 30
 repair_timing -hold -hold_margin 0.03
 
-# Only new and resized cells move in legalization.
+# Only new, resized and moved cells move in legalization.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster] &&
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [list [$inst getMaster] {*}[$inst getLocation]] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

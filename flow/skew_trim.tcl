@@ -162,7 +162,7 @@ proc leaf_latencies {} {
     }
     set net [[[$block findInst $name] findITerm CLK] getNet]
     dict lappend leaves [$net getName] [list [expr {[dict get $slow $plain clk] * 1e9}] \
-      [expr {[dict get $fast $plain clk] * 1e9}] "[clock_groups::plain $name]/CLK"]
+      [expr {[dict get $fast $plain clk] * 1e9}] "[clock_groups::plain $name]/CLK" $name]
   }
   return $leaves
 }
@@ -212,9 +212,18 @@ proc trim_leaves {targets round} {
     } else {
       set pins [get_pins [lmap flop $flops {lindex $flop 2}]]
     }
-    lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
-    set x [ord::dbu_to_microns $x]
-    set y [ord::dbu_to_microns $y]
+    # The delay cells sit where they drive: beside the leaf's driving buffer,
+    # or at the centre of the flops. B7 placed them at the net's first pin,
+    # which could be the driver of a leaf 1.2 mm wide: 78 trim cells ended over
+    # 150 um from their loads, and four lane-1 flops saw 248 ps clock edges at
+    # typical behind 1.4 mm of wire.
+    if {$flops_only} {
+      set places [list [[$driver getInst] getLocation]]
+    } else {
+      set places [lmap flop $flops {[$block findInst [lindex $flop 3]] getLocation}]
+    }
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]]
     while {$delay >= 0.1} {
       set cell [expr {$delay >= 0.7 && $flops_only ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
       set load_net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
