@@ -201,7 +201,7 @@ Clocks and modes
    * - ``shift_clk0`` to ``shift_clk3``
      - output of shift-group gate g
      - 34.04 ns
-     - shift mode only, rising at core edge 4n + g
+     - shift mode only, rising at core edge 4n + g; generated from the ``clk`` pin, so each carries the tree's latency from the pin to its gate (``clk`` is stopped at the loads of the gate's output, not at the output)
 
 Every flop of the core sits below one of four shift-group clock gates, which stand beside the ``clk`` pin together with the phase counter and the core reset synchronizer, so the core tree starts at the centre of the block. In functional mode all four gates are open. In shift, gate g opens only on core cycles 4n + g, so at most a quarter of the scan flops switch on any edge. In capture all four open on one common edge. ``scan_en`` reaches the gates and the scan enables through one shift enable register on the core clock, so both act one core cycle after ``scan_en`` is sampled (interface page, Scan). Like the phase counter it is reset from ``rst_n`` and kept off the chains. It was added after the first routed pass, where ``scan_en`` from the west edge straight into the gates at the ``clk`` pin missed its capture-mode budget by 1.3 ns. The register-port flops take the group-0 clock through ``krems_clock_mux`` while the test mode is on.
 

@@ -22,8 +22,12 @@ save_image -resolution 4.0 -display_option {Nets/Power false} -display_option {N
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
+# Sign-off reads the extraction's capacitance 1.12 times at slow and 0.88 times
+# at fast; read at 1.0, B7's final stage gave -0.443 ns where sign-off gave
+# -0.788 ns.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $build/final.spef > $build/final_$corner.spef
+  read_spef -corner $corner $build/final_$corner.spef
 }
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
