@@ -125,3 +125,87 @@ namespace eval clock_eco {
     return $split
   }
 }
+
+namespace eval clock_eco {
+
+  # Useful skew for the last setup misses
+  # Sizing alone left B7e's ECO 66 endpoints short at sign-off (-0.382 ns, a
+  # lane solver's operand_a registers, whose clock came 0.41 ns before that of
+  # the sum_xy registers feeding them). A register that still misses setup, and
+  # whose own outgoing paths have room, gets its clock later by buffers at its
+  # clock pin, up to the latest register clock of its shift group or to the
+  # given spread above the group's earliest, whichever is later, so that a
+  # group's skew stays within that spread (the limit is 0.6 ns). The ECO's hold
+  # repair follows. The outgoing room is read with a margin, since the ECO's
+  # timing of rerouted nets came 0.1 to 0.3 ns better than sign-off's on B7e.
+  proc delay_capture_clocks {corner max_cells room_margin spread} {
+    set block [ord::get_db_block]
+    set groups [clock_groups::flop_groups]
+    set latencies [clock_groups::register_latencies $corner]
+    set odb_names {}
+    set latest {}
+    set earliest {}
+    dict for {name group} $groups {
+      set plain [clock_groups::plain $name]
+      dict set odb_names $plain $name
+      if {[dict exists $latencies $plain clk]} {
+        set latency [dict get $latencies $plain clk]
+        if {![dict exists $latest $group] || $latency > [dict get $latest $group]} {
+          dict set latest $group $latency
+        }
+        if {![dict exists $earliest $group] || $latency < [dict get $earliest $group]} {
+          dict set earliest $group $latency
+        }
+      }
+    }
+    foreach group [dict keys $latest] {
+      dict set latest $group [expr {max([dict get $latest $group], [dict get $earliest $group] + $spread * 1e-9)}]
+    }
+
+    # worst failing slack at each register
+    set needs {}
+    foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+      set cell [get_cells -of_objects [get_property $path endpoint]]
+      if {![regexp {^sg13g2_s?df} [get_property $cell ref_name]]} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set slack [get_property $path slack]
+      if {![dict exists $needs $name] || $slack < [dict get $needs $name]} {
+        dict set needs $name $slack
+      }
+    }
+
+    set cells 0
+    set registers 0
+    dict for {name slack} $needs {
+      if {![dict exists $odb_names $name] || ![dict exists $latencies $name clk]} {
+        continue
+      }
+      set odb_name [dict get $odb_names $name]
+      set group [dict get $groups $odb_name]
+      set headroom [expr {([dict get $latest $group] - [dict get $latencies $name clk]) * 1e9}]
+      set clock_pin [get_pins $name/CLK]
+      set out [find_timing_paths -path_delay max -corner $corner -from $clock_pin -group_path_count 1 -endpoint_path_count 1]
+      set room [expr {$out eq "" ? 1.0 : [get_property [lindex $out 0] slack] - $room_margin}]
+      set delay [expr {min(0.1 - $slack, $room, $headroom)}]
+      set count [expr {min($max_cells, int($delay / 0.15))}]
+      puts [format "useful skew: %s misses by %.3f ns, room %.3f ns, group %d headroom %.3f ns: %d buffers" \
+        $name [expr {-$slack}] $room $group $headroom $count]
+      if {$count < 1} {
+        continue
+      }
+      lassign [[$block findInst $odb_name] getLocation] x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      for {set step 0} {$step < $count} {incr step} {
+        set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $clock_net -load_pins $clock_pin -location $location \
+          -buffer_name useful_skew_$cells -net_name useful_skew_$cells
+        incr cells
+      }
+      incr registers
+    }
+    puts "useful skew: $registers registers, $cells buffers"
+    return $cells
+  }
+}

@@ -115,6 +115,8 @@ for {set step 0} {$step < 4} {incr step} {
 # every repair move is allowed, on every failing endpoint, from the extraction
 # of the routed block; the new and changed nets are routed again below.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_passes 30
+# useful skew for what sizing left, then hold
+clock_eco::delay_capture_clocks slow 3 0.15 0.45
 repair_timing -hold -hold_margin 0.03
 
 # Only new, resized and moved cells move in legalization.
