@@ -5,6 +5,17 @@
 
 namespace eval clock_eco {
 
+  # The first prefix_N that names no cell and no net: the ECO runs in rounds,
+  # and each round adds cells of the same kinds.
+  proc free_name {prefix} {
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_$index] ne "NULL"} {
+      incr index
+    }
+    return ${prefix}_$index
+  }
+
   # centre of a net's load cells, antenna diodes left out
   proc load_centre {net} {
     set xs {}
@@ -199,8 +210,9 @@ namespace eval clock_eco {
       set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       for {set step 0} {$step < $count} {incr step} {
         set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
+        set cell_name [free_name useful_skew]
         insert_buffer -buffer_cell sg13g2_buf_4 -net $clock_net -load_pins $clock_pin -location $location \
-          -buffer_name useful_skew_$cells -net_name useful_skew_$cells
+          -buffer_name $cell_name -net_name ${cell_name}_clock
         incr cells
       }
       incr registers

@@ -107,15 +107,19 @@ for {set step 0} {$step < 4} {incr step} {
   }
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $shift_clock_pin]] \
     -load_pins $shift_clock_pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name shift_enable_eco_delay_$step -net_name shift_enable_eco_clock_$step
+    -buffer_name [set cell_name [clock_eco::free_name shift_enable_eco_delay]] -net_name ${cell_name}_clock
 }
 # setup on extracted wires
 # Setup is not repaired at global route, whose wires B6 showed to be far off
 # (1.7 ns lost between the tree and the first route on the same cells). Here
 # every repair move is allowed, on every failing endpoint, from the extraction
 # of the routed block; the new and changed nets are routed again below.
+# Useful skew comes first, on the extraction as read: after sizing, the ECO's
+# own timing shows few misses (B7f's round 2 found 119 endpoints short before
+# sizing and one register after it), and they come back once the round's nets
+# are extracted. What sizing leaves gets a second pass.
+clock_eco::delay_capture_clocks slow 3 0.15 0.45
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_passes 30
-# useful skew for what sizing left, then hold
 clock_eco::delay_capture_clocks slow 3 0.15 0.45
 repair_timing -hold -hold_margin 0.03
 
