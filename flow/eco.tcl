@@ -121,7 +121,9 @@ for {set step 0} {$step < 4} {incr step} {
 clock_eco::delay_capture_clocks slow 3 0.15 0.45
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_passes 30
 clock_eco::delay_capture_clocks slow 3 0.15 0.45
-repair_timing -hold -hold_margin 0.03
+# Hold is repaired to 0.06 ns in the ECO's timing: at 0.03 ns, B7e's final
+# database met hold at sign-off by 0.2 ps (fast corner, scan_in[1]).
+repair_timing -hold -hold_margin 0.06
 
 # Only new, resized and moved cells move in legalization.
 set locked {}
