@@ -79,4 +79,18 @@ foreach corner {slow typ fast} {
   }
 }
 
+# insertion delay of each clock at its registers, reported only
+foreach corner {slow typ fast} {
+  set by_clock {}
+  dict for {name clocks} [clock_groups::register_latencies $corner] {
+    dict for {clock latency} $clocks {
+      dict lappend by_clock $clock $latency
+    }
+  }
+  dict for {clock values} $by_clock {
+    lassign [clock_groups::summary $values] count low mean high
+    puts [format "insertion %s at %s: %d registers, %.3f / %.3f / %.3f ns (min / mean / max)" $clock $corner $count $low $mean $high]
+  }
+}
+
 finish
