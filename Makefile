@@ -124,8 +124,10 @@ include flow/views.mk
 # project's own checks and the hand-off views follow. A failing step does not
 # stop the later ones, so that one run lists every miss; the target fails if
 # any step failed. The two variants run one after the other, on four cores
-# each: side by side, and on eight cores beside a 12 GB ECO run, the shift run took the 47 GB
-# machine out of memory on B7 (several 15 GB analysis processes at once).
+# each: side by side, and on eight cores beside a 12 GB ECO run, the shift run
+# took the 48 GB machine out of memory on B7 (several 15 GB analysis processes
+# at once), and B7f's two variants side by side on four cores each, with the
+# chain flush beside them, did the same to the func run.
 SIGNOFF_JOBS ?= 4
 signoff: final
 	mkdir -p build/signoff
