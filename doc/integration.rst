@@ -187,13 +187,9 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -
 Open items
 ----------
 
-The block is not signed off. Run B7, the first layout on the frozen outline, ended its func sign-off with 26 checks passed and these items open:
+The block is not signed off. Run B7f, B7's layout on the frozen outline after three rounds of the ECO stage, ended its shift sign-off with 27 checks passed and one item open:
 
-- Setup at slow misses by 0.79 ns in func, capture and mbist and by 1.08 ns in shift. The typical and fast corners meet setup in every mode.
-- One pixel input path misses hold at fast by 5 ps (``in_amplitude[11]``). Every internal path meets hold.
-- Four flop clock pins of lane 1 are over the 150 ps slew limit at typical (248 ps worst).
-- Fifteen memory BIST inputs are over their edge limit at slow (2.30 ns worst), two nets are over 300 fF (415 fF) and one tree buffer drives 16 sinks against 8.
-- Skew within shift groups 0 and 3 is 0.795 and 0.648 ns at slow against 0.6 ns. Typical and fast are within the limit in every group.
+- Setup at slow misses by 0.274 ns on 25 endpoints in func, capture and mbist; the worst are inside lane 2's solver (lane 0's solver is among the five reported). Shift setup is met, and the typical and fast corners meet setup in every mode. No port path is among the misses.
 - DRC ran the main decks of the kit only, and the extra rules and density were not checked.
 
-Run B7e repeats B7's ECO stage with the fixes for the first two items (runs record, B7e); it was stopped before its final stage. The views on this page are built by ``make views`` from the final database of the layout that is delivered. They were built and checked on run B7, whose tap positions and pins they carry. Figures from run B5f on this page (port latencies, tap currents) belong to the previous die and remain estimates for the frozen one.
+Hold is met in every mode at every corner (+0.038 ns worst, capture at fast), skew within each shift group is at most 0.507 ns at slow, no register clock pin is over 150 ps at typical, and memory edges, net capacitance, slew and fanout are within their limits. The views on this page are built by ``make views`` from the final database of the layout that is delivered. They were built and checked on run B7, whose tap positions and pins B7f keeps (the ECO moves no pin and no tap); they were not rebuilt on B7f. Figures from run B5f on this page (port latencies, tap currents) belong to the previous die and remain estimates for the frozen one.
