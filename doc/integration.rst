@@ -189,7 +189,7 @@ Open items
 
 The block is not signed off. Run B7f, B7's layout on the frozen outline after three rounds of the ECO stage, ended its shift sign-off with 27 checks passed and one item open:
 
-- Setup at slow misses by 0.274 ns on 25 endpoints in func, capture and mbist; the worst are inside lane 2's solver (lane 0's solver is among the five reported). Shift setup is met, and the typical and fast corners meet setup in every mode. No port path is among the misses.
+- Setup at slow misses by 0.274 ns on 25 endpoints in func, capture and mbist; the worst are inside lane 2's solver (lane 0's solver is among the five reported). Shift setup is met, and the typical and fast corners meet setup in every mode.
 - DRC ran the main decks of the kit only, and the extra rules and density were not checked.
 
 Hold is met in every mode at every corner (+0.038 ns worst, capture at fast), skew within each shift group is at most 0.507 ns at slow, no register clock pin is over 150 ps at typical, and memory edges, net capacitance, slew and fanout are within their limits. The views on this page are built by ``make views`` from the final database of the layout that is delivered. They were built and checked on run B7, whose tap positions and pins B7f keeps (the ECO moves no pin and no tap); they were not rebuilt on B7f. Figures from run B5f on this page (port latencies, tap currents) belong to the previous die and remain estimates for the frozen one.
