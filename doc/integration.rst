@@ -182,7 +182,7 @@ SDC, one per mode (func, shift, capture, mbist)        mode constraints, which s
 ``krems_fpf_scan.json``                                chain ports, group, length and flops in shift order, with the flops kept off the chains
 =====================================================  ====================================================================================================
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The mode SDCs name cells inside the block and apply to the netlist, not to the Liberty models. The DRC and LVS of run B7 checked the SRAM as a black box. The views of run B7f were built and passed their check (134 port paths of the slow model within 0.01 ps of flat timing).
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The mode SDCs name cells inside the block and apply to the netlist, not to the Liberty models. The DRC and LVS of runs B7 and B7f checked the SRAM as a black box. The views of run B7f were built and passed their check (134 port paths of the slow model within 0.01 ps of flat timing).
 
 Open items
 ----------
