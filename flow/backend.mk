@@ -38,18 +38,22 @@ $(BUILD)/6_1_fill.odb: flow/fill.tcl $(BUILD)/5_2_detailed_route.odb $(STAGE_INP
 $(BUILD)/6_1_fill.spef: flow/extract.tcl $(BUILD)/6_1_fill.odb $(STAGE_INPUTS)
 	mkdir -p $(BUILD)/logs && STAGE=6_1_fill $(OPENROAD) -log $(BUILD)/logs/6_1_extract.log $< > /dev/null
 
-# The ECO runs three times, each round from a new extraction of the previous
+# The ECO runs four times, each round from a new extraction of the previous
 # round's routes: the second round repairs what the routes of the first left
 # (B7's rerouted BIST enable nets reached 2.3 ns edges at slow), and B7e's two
 # rounds, which ended at -0.106 ns in the ECO's own timing, gave -0.382 ns at
 # sign-off once rerouted (the worst path lost 0.17 ns to its new routes).
+# Setup at sign-off's scale before each round of B7f and B7g: -1.131, -0.575,
+# -0.461 and -0.274 ns, and -0.076 ns after the fourth.
 $(BUILD)/6_2_eco.odb: flow/eco.tcl flow/clock_eco.tcl flow/extract.tcl $(BUILD)/6_1_fill.odb $(BUILD)/6_1_fill.spef $(STAGE_INPUTS)
 	mkdir -p $(BUILD)/logs
 	ECO_IN=6_1_fill ECO_OUT=6_2_eco_1 $(OPENROAD) -log $(BUILD)/logs/6_2_eco_1.log flow/eco.tcl > /dev/null
 	STAGE=6_2_eco_1 $(OPENROAD) -log $(BUILD)/logs/6_2_extract_1.log flow/extract.tcl > /dev/null
 	ECO_IN=6_2_eco_1 ECO_OUT=6_2_eco_2 $(OPENROAD) -log $(BUILD)/logs/6_2_eco_2.log flow/eco.tcl > /dev/null
 	STAGE=6_2_eco_2 $(OPENROAD) -log $(BUILD)/logs/6_2_extract_2.log flow/extract.tcl > /dev/null
-	ECO_IN=6_2_eco_2 ECO_OUT=6_2_eco $(OPENROAD) -log $(BUILD)/logs/6_2_eco.log flow/eco.tcl > /dev/null
+	ECO_IN=6_2_eco_2 ECO_OUT=6_2_eco_3 $(OPENROAD) -log $(BUILD)/logs/6_2_eco_3.log flow/eco.tcl > /dev/null
+	STAGE=6_2_eco_3 $(OPENROAD) -log $(BUILD)/logs/6_2_extract_3.log flow/extract.tcl > /dev/null
+	ECO_IN=6_2_eco_3 ECO_OUT=6_2_eco $(OPENROAD) -log $(BUILD)/logs/6_2_eco.log flow/eco.tcl > /dev/null
 
 $(BUILD)/final.odb: flow/final.tcl $(BUILD)/6_2_eco.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
