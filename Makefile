@@ -7,6 +7,20 @@ TIMING_DRIVEN ?= 0
 export FLOW_HOME PDK_ROOT BUILD TIMING_DRIVEN
 export TMPDIR ?= /tmp
 export QT_QPA_PLATFORM ?= offscreen
+include flow/stamps.mk
+
+# A build folder made before the stamps, or stage by stage by hand, is adopted
+# as made from the present sources: each stamp is written with the date 0, so
+# that only a later change of content redoes a stage. Adopting a folder whose
+# results came from other sources is a claim that this target cannot check.
+STAMPED = $(VERILOG_FILES) flow/config.mk $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc constraints/*.tcl)
+.PHONY: adopt-build
+adopt-build:
+	@for f in $(STAMPED); do \
+	  mkdir -p $(STAMPS)/$$(dirname $$f) && sha256sum < $$f | cut -c1-64 > $(STAMPS)/$$f.sum && touch -d @0 $(STAMPS)/$$f.sum || exit 1; \
+	done
+	@echo "$(VERILOG_FILES)" > $(STAMPS)/verilog_files.list && touch -d @0 $(STAMPS)/verilog_files.list
+	@echo "$(BUILD): $(words $(STAMPED)) sources adopted"
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
@@ -26,9 +40,9 @@ report: $(foreach mode,$(MODES),$(BUILD)/reports/$(mode)_slow.txt $(BUILD)/repor
 
 # synthesis
 # ORFS runs from scratch whenever the RTL or its settings change, so that its
-# own bookkeeping never keeps a netlist from older settings. The source folders
-# are listed too, so that an added or removed file counts as a change.
-$(BUILD)/synth.v: $(VERILOG_FILES) $(sort $(dir $(VERILOG_FILES))) flow/config.mk
+# own bookkeeping never keeps a netlist from older settings. The list of RTL
+# files counts too, so that an added or removed file counts as a change.
+$(BUILD)/synth.v: $(call stamp,$(VERILOG_FILES) flow/config.mk) $(STAMPS)/verilog_files.list
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(BUILD)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
@@ -41,32 +55,32 @@ $(BUILD)/synth.v: $(VERILOG_FILES) $(sort $(dir $(VERILOG_FILES))) flow/config.m
 # The stages read the flow's constraints only; the sign-off modes' files are
 # not their inputs.
 FLOW_CONSTRAINTS = $(addprefix constraints/,flow.sdc clocks.tcl ports.tcl crossings.tcl select_pins.tcl)
-STAGE_INPUTS = flow/setup.tcl $(FLOW_CONSTRAINTS)
-RUN_STAGE = mkdir -p $(BUILD)/logs && $(OPENROAD) -log $(BUILD)/logs/$(basename $(@F)).log $< > /dev/null
+STAGE_INPUTS = $(call stamp,flow/setup.tcl $(FLOW_CONSTRAINTS))
+RUN_STAGE = mkdir -p $(BUILD)/logs && $(OPENROAD) -log $(BUILD)/logs/$(basename $(@F)).log $(source) > /dev/null
 
-$(BUILD)/2_1_floorplan.odb: flow/floorplan.tcl $(BUILD)/synth.v $(STAGE_INPUTS)
+$(BUILD)/2_1_floorplan.odb: $(call stamp,flow/floorplan.tcl) $(BUILD)/synth.v $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
-$(BUILD)/2_2_macros.odb: flow/macros.tcl $(BUILD)/2_1_floorplan.odb $(STAGE_INPUTS)
+$(BUILD)/2_2_macros.odb: $(call stamp,flow/macros.tcl) $(BUILD)/2_1_floorplan.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
-$(BUILD)/2_3_pins.odb: flow/pins.tcl $(BUILD)/2_2_macros.odb $(STAGE_INPUTS)
+$(BUILD)/2_3_pins.odb: $(call stamp,flow/pins.tcl) $(BUILD)/2_2_macros.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
-$(BUILD)/2_4_scan.odb: flow/scan.tcl $(BUILD)/2_3_pins.odb $(STAGE_INPUTS)
+$(BUILD)/2_4_scan.odb: $(call stamp,flow/scan.tcl) $(BUILD)/2_3_pins.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
-$(BUILD)/2_5_pdn.odb: flow/pdn.tcl $(BUILD)/2_4_scan.odb $(STAGE_INPUTS)
+$(BUILD)/2_5_pdn.odb: $(call stamp,flow/pdn.tcl) $(BUILD)/2_4_scan.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
-$(BUILD)/3_1_place.odb: flow/place.tcl $(BUILD)/2_5_pdn.odb $(STAGE_INPUTS)
+$(BUILD)/3_1_place.odb: $(call stamp,flow/place.tcl) $(BUILD)/2_5_pdn.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
-$(BUILD)/3_2_detail_place.odb: flow/detail_place.tcl $(BUILD)/3_1_place.odb $(STAGE_INPUTS)
+$(BUILD)/3_2_detail_place.odb: $(call stamp,flow/detail_place.tcl) $(BUILD)/3_1_place.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
 # timing of each mode at each corner
-$(BUILD)/reports/%.txt: $(BUILD)/3_2_detail_place.odb flow/report_mode.tcl $(CONSTRAINTS)
+$(BUILD)/reports/%.txt: $(BUILD)/3_2_detail_place.odb $(call stamp,flow/report_mode.tcl $(CONSTRAINTS))
 	mkdir -p $(BUILD)/reports
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(OPENROAD) -log $@ flow/report_mode.tcl > /dev/null
@@ -95,7 +109,7 @@ fourstate: $(BUILD)/synth.v
 clean:
 	rm -rf $(BUILD)
 
-check-place: $(PLACED) flow/check_place.tcl $(CONSTRAINTS)
+check-place: $(PLACED)
 	for mode in $(MODES); do MODE=$$mode $(OPENROAD) flow/check_place.tcl || exit 1; done
 
 test-flow-checks: $(PLACED)

@@ -17,45 +17,53 @@ eco: $(BUILD)/6_2_eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # stages after detailed placement
-$(BUILD)/3_3_scan_chains.odb: flow/scan_chains.tcl flow/synchronizers.tcl $(BUILD)/3_2_detail_place.odb $(STAGE_INPUTS)
+$(BUILD)/3_3_scan_chains.odb: $(call stamp,flow/scan_chains.tcl flow/synchronizers.tcl) $(BUILD)/3_2_detail_place.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
-$(BUILD)/4_1_cts.odb: flow/cts.tcl flow/clock_groups.tcl flow/skew_trim.tcl flow/report_corners.tcl $(BUILD)/3_3_scan_chains.odb $(STAGE_INPUTS)
+$(BUILD)/4_1_cts.odb: $(call stamp,flow/cts.tcl flow/clock_groups.tcl flow/skew_trim.tcl flow/report_corners.tcl) $(BUILD)/3_3_scan_chains.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
-$(BUILD)/5_1_global_route.odb: flow/global_route.tcl $(BUILD)/4_1_cts.odb $(STAGE_INPUTS)
+$(BUILD)/5_1_global_route.odb: $(call stamp,flow/global_route.tcl) $(BUILD)/4_1_cts.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
-$(BUILD)/5_2_detailed_route.odb: flow/detail_route.tcl $(BUILD)/5_1_global_route.odb $(STAGE_INPUTS)
+$(BUILD)/5_2_detailed_route.odb: $(call stamp,flow/detail_route.tcl) $(BUILD)/5_1_global_route.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
-$(BUILD)/6_1_fill.odb: flow/fill.tcl $(BUILD)/5_2_detailed_route.odb $(STAGE_INPUTS)
+$(BUILD)/6_1_fill.odb: $(call stamp,flow/fill.tcl) $(BUILD)/5_2_detailed_route.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
 # ECO on the routed block
 # The repair reads parasitics extracted from the filled block, which the
 # extraction writes in a session of its own.
-$(BUILD)/6_1_fill.spef: flow/extract.tcl $(BUILD)/6_1_fill.odb $(STAGE_INPUTS)
-	mkdir -p $(BUILD)/logs && STAGE=6_1_fill $(OPENROAD) -log $(BUILD)/logs/6_1_extract.log $< > /dev/null
+$(BUILD)/6_1_fill.spef: $(call stamp,flow/extract.tcl) $(BUILD)/6_1_fill.odb $(STAGE_INPUTS)
+	mkdir -p $(BUILD)/logs && STAGE=6_1_fill $(OPENROAD) -log $(BUILD)/logs/6_1_extract.log flow/extract.tcl > /dev/null
 
-# The ECO runs four times, each round from a new extraction of the previous
-# round's routes: the second round repairs what the routes of the first left
-# (B7's rerouted BIST enable nets reached 2.3 ns edges at slow), and B7e's two
-# rounds, which ended at -0.106 ns in the ECO's own timing, gave -0.382 ns at
-# sign-off once rerouted (the worst path lost 0.17 ns to its new routes).
-# Setup at sign-off's scale before each round of B7f and B7g: -1.131, -0.575,
-# -0.461 and -0.274 ns, and -0.076 ns after the fourth.
-$(BUILD)/6_2_eco.odb: flow/eco.tcl flow/clock_eco.tcl flow/extract.tcl $(BUILD)/6_1_fill.odb $(BUILD)/6_1_fill.spef $(STAGE_INPUTS)
-	mkdir -p $(BUILD)/logs
-	ECO_IN=6_1_fill ECO_OUT=6_2_eco_1 $(OPENROAD) -log $(BUILD)/logs/6_2_eco_1.log flow/eco.tcl > /dev/null
-	STAGE=6_2_eco_1 $(OPENROAD) -log $(BUILD)/logs/6_2_extract_1.log flow/extract.tcl > /dev/null
-	ECO_IN=6_2_eco_1 ECO_OUT=6_2_eco_2 $(OPENROAD) -log $(BUILD)/logs/6_2_eco_2.log flow/eco.tcl > /dev/null
-	STAGE=6_2_eco_2 $(OPENROAD) -log $(BUILD)/logs/6_2_extract_2.log flow/extract.tcl > /dev/null
-	ECO_IN=6_2_eco_2 ECO_OUT=6_2_eco_3 $(OPENROAD) -log $(BUILD)/logs/6_2_eco_3.log flow/eco.tcl > /dev/null
-	STAGE=6_2_eco_3 $(OPENROAD) -log $(BUILD)/logs/6_2_extract_3.log flow/extract.tcl > /dev/null
-	ECO_IN=6_2_eco_3 ECO_OUT=6_2_eco $(OPENROAD) -log $(BUILD)/logs/6_2_eco.log flow/eco.tcl > /dev/null
+# The ECO runs up to ECO_ROUNDS times, each round from a new extraction of the
+# previous round's routes: the second round repairs what the routes of the
+# first left (B7's rerouted BIST enable nets reached 2.3 ns edges at slow), and
+# B7e's two rounds, which ended at -0.106 ns in the ECO's own timing, gave
+# -0.382 ns at sign-off once rerouted (the worst path lost 0.17 ns to its new
+# routes). Setup at sign-off's scale before each round of B7f and B7g: -1.131,
+# -0.575, -0.461 and -0.274 ns, and -0.076 ns after the fourth. A round whose
+# input meets setup and hold keeps it, and the rounds stop there.
+ECO_ROUNDS ?= 5
+$(BUILD)/6_2_eco.odb: $(call stamp,flow/eco.tcl flow/clock_eco.tcl flow/net_eco.tcl flow/extract.tcl) $(BUILD)/6_1_fill.odb $(BUILD)/6_1_fill.spef $(STAGE_INPUTS)
+	mkdir -p $(BUILD)/logs; \
+	in=6_1_fill; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  if [ $$round = $(ECO_ROUNDS) ]; then out=6_2_eco; else out=6_2_eco_$$round; fi; \
+	  if [ $$round != 1 ]; then \
+	    STAGE=$$in $(OPENROAD) -log $(BUILD)/logs/6_2_extract_$$((round - 1)).log flow/extract.tcl > /dev/null || exit 1; \
+	  fi; \
+	  ECO_IN=$$in ECO_OUT=$$out $(OPENROAD) -log $(BUILD)/logs/$$out.log flow/eco.tcl > /dev/null || exit 1; \
+	  if grep -q "the round keeps it unchanged" $(BUILD)/logs/$$out.log; then \
+	    if [ $$out != 6_2_eco ]; then cp $(BUILD)/$$out.odb $@; fi; \
+	    break; \
+	  fi; \
+	  in=$$out; \
+	done
 
-$(BUILD)/final.odb: flow/final.tcl $(BUILD)/6_2_eco.odb $(STAGE_INPUTS)
+$(BUILD)/final.odb: $(call stamp,flow/final.tcl) $(BUILD)/6_2_eco.odb $(STAGE_INPUTS)
 	$(RUN_STAGE)
 
 $(BUILD)/final.def: $(BUILD)/final.odb

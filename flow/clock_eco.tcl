@@ -140,6 +140,7 @@ namespace eval clock_eco {
 namespace eval clock_eco {
 
   # Useful skew for the last setup misses
+  # Registers whose setup slack is under the target (in ns) are delayed.
   # Sizing alone left B7e's ECO 66 endpoints short at sign-off (-0.382 ns, a
   # lane solver's operand_a registers, whose clock came 0.41 ns before that of
   # the sum_xy registers feeding them). A register that still misses setup, and
@@ -149,7 +150,7 @@ namespace eval clock_eco {
   # group's skew stays within that spread (the limit is 0.6 ns). The ECO's hold
   # repair follows. The outgoing room is read with a margin, since the ECO's
   # timing of rerouted nets came 0.1 to 0.3 ns better than sign-off's on B7e.
-  proc delay_capture_clocks {corner max_cells room_margin spread} {
+  proc delay_capture_clocks {corner max_cells room_margin spread {target 0.05}} {
     set block [ord::get_db_block]
     set groups [clock_groups::flop_groups]
     set latencies [clock_groups::register_latencies $corner]
@@ -173,9 +174,9 @@ namespace eval clock_eco {
       dict set latest $group [expr {max([dict get $latest $group], [dict get $earliest $group] + $spread * 1e-9)}]
     }
 
-    # worst failing slack at each register
+    # worst slack under the target at each register
     set needs {}
-    foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 5000 -endpoint_path_count 1 -slack_max $target] {
       set cell [get_cells -of_objects [get_property $path endpoint]]
       if {![regexp {^sg13g2_s?df} [get_property $cell ref_name]]} {
         continue
@@ -199,8 +200,14 @@ namespace eval clock_eco {
       set clock_pin [get_pins $name/CLK]
       set out [find_timing_paths -path_delay max -corner $corner -from $clock_pin -group_path_count 1 -endpoint_path_count 1]
       set room [expr {$out eq "" ? 1.0 : [get_property [lindex $out 0] slack] - $room_margin}]
-      set delay [expr {min(0.1 - $slack, $room, $headroom)}]
-      set count [expr {min($max_cells, int($delay / 0.15))}]
+      # Each buffer adds about 0.15 ns at slow (0.117 ns measured on B7i). As
+      # many as bring the register to the target are put in, as far as the room
+      # and the headroom allow: B7h's round rounded 0.1 ns beyond the miss down
+      # to whole buffers, which left ten registers that missed by 2 to 24 ps
+      # with room for a buffer untouched.
+      set wanted [expr {int(ceil(($target - $slack) / 0.15))}]
+      set allowed [expr {int(floor(min($room, $headroom) / 0.15))}]
+      set count [expr {max(0, min($max_cells, $wanted, $allowed))}]
       puts [format "useful skew: %s misses by %.3f ns, room %.3f ns, group %d headroom %.3f ns: %d buffers" \
         $name [expr {-$slack}] $room $group $headroom $count]
       if {$count < 1} {
@@ -208,12 +215,21 @@ namespace eval clock_eco {
       }
       lassign [[$block findInst $odb_name] getLocation] x y
       set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set before [dict get $latencies $name clk]
       for {set step 0} {$step < $count} {incr step} {
         set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
         set cell_name [free_name useful_skew]
         insert_buffer -buffer_cell sg13g2_buf_4 -net $clock_net -load_pins $clock_pin -location $location \
           -buffer_name $cell_name -net_name ${cell_name}_clock
         incr cells
+      }
+      set measured [clock_groups::register_latencies $corner [get_cells -of_objects $clock_pin]]
+      if {[dict size $measured] == 1 && [dict exists [lindex [dict values $measured] 0] clk]} {
+        set after [dict get [lindex [dict values $measured] 0] clk]
+        puts [format "useful skew: %s clock from %.3f to %.3f ns, group %d bound %.3f ns" $name \
+          [expr {$before * 1e9}] [expr {$after * 1e9}] $group [expr {[dict get $latest $group] * 1e9}]]
+      } else {
+        puts "useful skew: $name clock not measured after the buffers"
       }
       incr registers
     }

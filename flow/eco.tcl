@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/report_corners.tcl
 source flow/clock_eco.tcl
+source flow/net_eco.tcl
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "6_1_fill"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_2_eco"}]
 load_stage $eco_in
@@ -16,6 +17,24 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   read_spef -corner $corner $build/${eco_in}_$corner.spef
 }
 report_corners "before the ECO"
+
+# A round whose input already meets setup and hold at both corners keeps it
+# unchanged: a further round would only reroute nets that need nothing. The
+# electrical limits are left to the rounds before it and to sign-off: OpenSTA's
+# own counts here are not sign-off's (on B7g, 79 slew and 6 capacitance misses
+# against the ECO's limits where sign-off's electrical check passed), and its
+# fanout count crashed (signal 11 in CheckFanouts).
+set worst {}
+foreach corner {slow fast} {
+  foreach side {max min} {
+    lappend worst [sta::worst_slack_scene [sta::find_scene $corner] $side]
+  }
+}
+if {[tcl::mathfunc::min {*}$worst] >= 0.0} {
+  puts "ECO: the input meets setup and hold at both corners; the round keeps it unchanged"
+  write_db $build/$eco_out.odb
+  exit
+}
 
 set block [ord::get_db_block]
 remove_fillers
@@ -117,13 +136,24 @@ for {set step 0} {$step < 4} {incr step} {
 # Useful skew comes first, on the extraction as read: after sizing, the ECO's
 # own timing shows few misses (B7f's round 2 found 119 endpoints short before
 # sizing and one register after it), and they come back once the round's nets
-# are extracted. What sizing leaves gets a second pass.
-clock_eco::delay_capture_clocks slow 3 0.15 0.45
+# are extracted. What sizing leaves gets a second pass. Registers within
+# 0.05 ns of a miss are delayed too: on B7j, a register that had +0.015 ns
+# before the round, and that the round did not touch, missed by 0.010 ns
+# once its neighbours' nets were routed again. A group's clocks may
+# spread to 0.55 ns at slow, 0.05 ns inside the 0.6 ns limit: at 0.45 ns, B7g's
+# worst register (lane 2's operand_a[15], -0.076 ns) had 0.05 ns of headroom,
+# less than one buffer.
+# Long wires off the worst paths are found first, on the extraction as read,
+# and buffered after the repairs (net_eco.tcl says why): paths under 0.1 ns,
+# loads beyond 200 um whose own paths have 0.3 ns.
+set far_loads [net_eco::find_far_loads slow 200 0.3 0.1 40]
+clock_eco::delay_capture_clocks slow 3 0.15 0.55
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_passes 30
-clock_eco::delay_capture_clocks slow 3 0.15 0.45
+clock_eco::delay_capture_clocks slow 3 0.15 0.55
 # Hold is repaired to 0.06 ns in the ECO's timing: at 0.03 ns, B7e's final
 # database met hold at sign-off by 0.2 ps (fast corner, scan_in[1]).
 repair_timing -hold -hold_margin 0.06
+net_eco::buffer_far_loads $far_loads
 
 # Only new, resized and moved cells move in legalization.
 set locked {}
