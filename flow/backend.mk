@@ -44,9 +44,11 @@ $(BUILD)/6_1_fill.spef: $(call stamp,flow/extract.tcl) $(BUILD)/6_1_fill.odb $(S
 # B7e's two rounds, which ended at -0.106 ns in the ECO's own timing, gave
 # -0.382 ns at sign-off once rerouted (the worst path lost 0.17 ns to its new
 # routes). Setup at sign-off's scale before each round of B7f and B7g: -1.131,
-# -0.575, -0.461 and -0.274 ns, and -0.076 ns after the fourth. A round whose
-# input meets setup and hold keeps it, and the rounds stop there.
-ECO_ROUNDS ?= 5
+# -0.575, -0.461 and -0.274 ns, and -0.076 ns after the fourth; B7m, the
+# best layout, met setup after its seventh (+0.046 ns), with the rounds' scripts
+# changing between rounds. A round whose input meets setup and hold keeps it,
+# and the rounds stop there.
+ECO_ROUNDS ?= 7
 $(BUILD)/6_2_eco.odb: $(call stamp,flow/eco.tcl flow/clock_eco.tcl flow/net_eco.tcl flow/extract.tcl) $(BUILD)/6_1_fill.odb $(BUILD)/6_1_fill.spef $(STAGE_INPUTS)
 	mkdir -p $(BUILD)/logs; \
 	in=6_1_fill; \

@@ -137,7 +137,7 @@ for {set step 0} {$step < 4} {incr step} {
 # own timing shows few misses (B7f's round 2 found 119 endpoints short before
 # sizing and one register after it), and they come back once the round's nets
 # are extracted. What sizing leaves gets a second pass. Registers within
-# 0.05 ns of a miss are delayed too: on B7j, a register that had +0.015 ns
+# the target of a miss are delayed too: on B7j, a register that had +0.015 ns
 # before the round, and that the round did not touch, missed by 0.010 ns
 # once its neighbours' nets were routed again. A group's clocks may
 # spread to 0.55 ns at slow, 0.05 ns inside the 0.6 ns limit: at 0.45 ns, B7g's
@@ -146,10 +146,15 @@ for {set step 0} {$step < 4} {incr step} {
 # Long wires off the worst paths are found first, on the extraction as read,
 # and buffered after the repairs (net_eco.tcl says why): paths under 0.1 ns,
 # loads beyond 200 um whose own paths have 0.3 ns.
+# Setup is repaired to a target of 0.1 ns in the ECO's own timing: each
+# round's new routes gave back up to 0.06 ns on paths that the round had
+# brought to its target of 0.05 ns (B7i, B7j, B7k: -0.012, -0.010 and -0.007
+# ns after rounds that ended at +0.051 ns in their own timing).
+set setup_target 0.1
 set far_loads [net_eco::find_far_loads slow 200 0.3 0.1 40]
-clock_eco::delay_capture_clocks slow 3 0.15 0.55
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_passes 30
-clock_eco::delay_capture_clocks slow 3 0.15 0.55
+clock_eco::delay_capture_clocks slow 3 0.15 0.55 $setup_target
+repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_last_gasp -max_passes 30
+clock_eco::delay_capture_clocks slow 3 0.15 0.55 $setup_target
 # Hold is repaired to 0.06 ns in the ECO's timing: at 0.03 ns, B7e's final
 # database met hold at sign-off by 0.2 ps (fast corner, scan_in[1]).
 repair_timing -hold -hold_margin 0.06
