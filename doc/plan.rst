@@ -342,7 +342,7 @@ Signals use Metal1 to Metal5, with no signal over an SRAM, so Metal5 over the ma
 Layout as built
 ~~~~~~~~~~~~~~~
 
-Run B7 is the first layout on the frozen outline (runs record, B7), and run B7f is B7 with the clock fixes and three rounds of the present ECO stage on its routed database (runs record, B7f). The sizes below are B7's, the clock figures B7f's, from ``make check-skew`` on B7f's final database, which times it with the parasitics that the check extracts (the kit's one set of extraction rules at every corner).
+Run B7 is the first layout on the frozen outline (runs record, B7), and run B7m is B7 with the clock fixes and seven rounds of the ECO stage on its routed database (runs records, B7f and B7h to B7m). The sizes below are B7's, the clock figures B7m's, from ``make check-skew`` on B7m's final database, which times it with the parasitics that the check extracts (the kit's one set of extraction rules at every corner).
 
 .. image:: ../runs/routed.png
    :width: 700
@@ -373,13 +373,13 @@ The core tree is rooted at the ``clk`` pin in the south corridor. The clock root
      - fast (ns)
    * - ``clk``
      - 11,257
-     - 0.34 / 3.24 / 3.52
-     - 0.22 / 2.13 / 2.31
-     - 0.15 / 1.50 / 1.63
+     - 0.34 / 3.24 / 3.59
+     - 0.22 / 2.13 / 2.35
+     - 0.15 / 1.50 / 1.65
    * - ``reg_clk``
      - 224
      - 3.32 / 3.51 / 3.65
-     - 2.14 / 2.27 / 2.35
+     - 2.14 / 2.27 / 2.34
      - 1.48 / 1.58 / 1.63
    * - ``tck``
      - 61
@@ -387,7 +387,7 @@ The core tree is rooted at the ``clk`` pin in the south corridor. The clock root
      - 0.92 / 0.97 / 1.01
      - 0.69 / 0.72 / 0.75
 
-The registers at 0.34 ns are the clock root's own. Skew within the shift groups (0 to 3) is 0.499, 0.394, 0.408 and 0.507 ns at slow, 0.301, 0.245, 0.242 and 0.278 ns at typical, and 0.209, 0.168, 0.150 and 0.179 ns at fast, all within the 0.6 ns limit. On B7, groups 0 and 3 had missed it at slow (0.795 and 0.648 ns) through a few flops behind leaf trim cells placed far from them (a memory wrapper's ``half_q`` flop at 3.94 ns behind two 440 um legs; four lane-1 flops behind 1.4 mm of wire, also over the clock-pin slew limit); the ECO moves such cells to their loads. Its useful skew delays the clocks of a few registers that miss setup, to no later than their group's latest clock or 0.45 ns after its earliest, whichever is later.
+The registers at 0.34 ns are the clock root's own. Skew within the shift groups (0 to 3) is 0.505, 0.392, 0.519 and 0.534 ns at slow, 0.324, 0.244, 0.309 and 0.297 ns at typical, and 0.223, 0.167, 0.194 and 0.196 ns at fast, all within the 0.6 ns limit (B7f, before the useful skew of the later rounds: 0.499, 0.394, 0.408 and 0.507 ns at slow). On B7, groups 0 and 3 had missed it at slow (0.795 and 0.648 ns) through a few flops behind leaf trim cells placed far from them (a memory wrapper's ``half_q`` flop at 3.94 ns behind two 440 um legs; four lane-1 flops behind 1.4 mm of wire, also over the clock-pin slew limit); the ECO moves such cells to their loads. Its useful skew delays the clocks of registers within 0.1 ns of a setup miss by one buffer each (0.117 ns at slow, measured on B7i), to no later than their group's latest clock or 0.55 ns after its earliest, whichever is later; B7m's seventh round delayed 42 registers so.
 
 With a mean insertion of 3.24 ns at slow, the 5% derate costs about 0.33 ns of the 8.51 ns period on a path between two registers whose clocks part at the root (late launch and early capture over some 3.3 ns of tree each), against the 0.25 ns of setup uncertainty. The tree's structure limits that share where it matters most. Paths inside a lane, which carry the worst setup slack, share the tree down to the lane's own gate, because each lane lies in one placement region with its own branch, so their uncommon part and the derate on it are shorter. The memory clocks come off the same group trees as their wrapper flops. Paths that cross the block, such as the line-bank reads from the wrappers to the window and the column bus to the lanes, part at the root and carry the full derate.
 
