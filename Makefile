@@ -141,16 +141,21 @@ include flow/views.mk
 # each: side by side, and on eight cores beside a 12 GB ECO run, the shift run
 # took the 48 GB machine out of memory on B7 (several 15 GB analysis processes
 # at once), and B7f's two variants side by side on four cores each, with the
-# chain flush beside them, did the same to the func run.
+# chain flush beside them, did the same to the func run. The project's checks
+# run beside the func variant, one after the other, into their own log: on
+# B7m the two together used 30.3 GB at most.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_CHECKS = check-scan-balance check-skew flush bist-netlist equiv fourstate test-scan test-skew \
+  check-floorplan test-floorplan views check-views
 signoff: final
-	mkdir -p build/signoff
+	mkdir -p build/signoff $(BUILD)/logs
 	status=0; \
+	( failed=0; for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) $$check || { echo "CHECK FAILED: $$check"; failed=1; }; \
+	  done; exit $$failed ) > $(BUILD)/logs/signoff_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/krems_fpf-func || status=1; \
+	wait $$checks || status=1; \
+	grep "CHECK FAILED\|PASS\|FAIL" $(BUILD)/logs/signoff_checks.log; \
 	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -D variant=shift -D power_run=test=shift -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/krems_fpf-shift || status=1; \
-	for check in check-scan-balance check-skew flush bist-netlist equiv fourstate test-scan test-skew \
-	    check-floorplan test-floorplan views check-views; do \
-	  $(MAKE) $$check || status=1; \
-	done; \
 	exit $$status
