@@ -182,14 +182,14 @@ SDC, one per mode (func, shift, capture, mbist)        mode constraints, which s
 ``krems_fpf_scan.json``                                chain ports, group, length and flops in shift order, with the flops kept off the chains
 =====================================================  ====================================================================================================
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The mode SDCs name cells inside the block and apply to the netlist, not to the Liberty models. The DRC and LVS of runs B7 and B7f checked the SRAM as a black box. The views of run B7f were built and passed their check (134 port paths of the slow model within 0.01 ps of flat timing).
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The mode SDCs name cells inside the block and apply to the netlist, not to the Liberty models. The DRC and LVS of runs B7, B7f and B7m checked the SRAM as a black box. The views of run B7m were built and passed their check (134 port paths of the slow model within 0.01 ps of flat timing).
 
 Open items
 ----------
 
-The block is not signed off. Run B7f, B7's layout on the frozen outline after three rounds of the ECO stage, ended its shift sign-off with 27 checks passed and one item open:
+Run B7m, B7's layout on the frozen outline after seven rounds of the ECO stage, is the layout that these notes describe. Both of its sign-off runs, func and shift, passed every check (``SIGNOFF PASS``). Setup at slow is met by +0.046 ns in func, capture and mbist and by +0.123 ns in shift; hold is met in every mode at every corner (+0.038 ns worst, capture at fast); skew within each shift group is at most 0.534 ns at slow; no register clock pin is over 150 ps at typical; and memory edges, net capacitance, slew and fanout are within their limits. What stays open:
 
-- Setup at slow misses by 0.274 ns on 25 endpoints in func, capture and mbist; the worst are inside lane 2's solver (lane 0's solver is among the five reported). Shift setup is met, and the typical and fast corners meet setup in every mode.
+- The block is not released: no ``make signoff`` of the present flow has run from an empty build folder, and release 1.0 is not made.
 - DRC ran the main decks of the kit only, and the extra rules and density were not checked.
 
-Hold is met in every mode at every corner (+0.038 ns worst, capture at fast), skew within each shift group is at most 0.507 ns at slow, no register clock pin is over 150 ps at typical, and memory edges, net capacitance, slew and fanout are within their limits. The views on this page are built by ``make views`` from the final database of the layout that is delivered. They were built from run B7f's final database and passed their check there (134 port paths of the slow model within 0.01 ps of flat timing). Figures from run B5f on this page (port latencies, tap currents) belong to the previous die and remain estimates for the frozen one.
+The views on this page are built by ``make views`` from the final database of the layout that is delivered. They were built from run B7m's final database and passed their check there (134 port paths of the slow model within 0.01 ps of flat timing). Figures from run B5f on this page (port latencies, tap currents) belong to the previous die and remain estimates for the frozen one.
