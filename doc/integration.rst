@@ -3,7 +3,7 @@ Krems-FPF integration
 
 Krems-FPF is one flat block in IHP SG13G2 (top module ``krems_fpf``) that classifies the depth stream of the VGA time-of-flight processor at 117.5 MHz. It contains the pixel path with three fit lanes, twelve RM_IHPSG13_1P_512x32_c2_bm_bist line banks, an AXI4-Lite register port, and scan and memory BIST behind an IEEE 1149.1 TAP. This page states what the chip must provide and keep at the boundary of the block. Port functions and registers are specified in the interface page, and the clocks, budgets and floorplan in the plan.
 
-The block is not signed off (see Open items). Measured figures come from run B7, the first layout on the frozen outline, unless another run is named.
+The block signs off but is not released (see Open items). Measured figures come from run B7, the first layout on the frozen outline, unless another run is named.
 
 Outline
 -------
@@ -189,7 +189,9 @@ Open items
 
 Run B7m, B7's layout on the frozen outline after seven rounds of the ECO stage, is the layout that these notes describe. Both of its sign-off runs, func and shift, passed every check (``SIGNOFF PASS``). Setup at slow is met by +0.046 ns in func, capture and mbist and by +0.123 ns in shift; hold is met in every mode at every corner (+0.038 ns worst, capture at fast); skew within each shift group is at most 0.534 ns at slow; no register clock pin is over 150 ps at typical; and memory edges, net capacitance, slew and fanout are within their limits. What stays open:
 
-- The block is not released: no ``make signoff`` of the present flow has run from an empty build folder, and release 1.0 is not made.
+Run C1, the layout of a clean ``make signoff`` with the same flow, also signs off: its func run in that ``make signoff`` passed every check except the comparison of its figures with the record (which held B7m's), and its shift ``--record`` run passed every check, with setup at slow met by +0.026 ns in func, capture and mbist, hold by +0.060 ns (fast), skew within each shift group at most 0.538 ns at slow, and the same outline, pins and taps. That ``make signoff`` built the views from C1's final database, and they passed their check there.
+
+- The block is not released: the release takes a ``make signoff`` of a commit that holds C1's record and the release check on it, and neither has run.
 - DRC ran the main decks of the kit only, and the extra rules and density were not checked.
 
 The views on this page are built by ``make views`` from the final database of the layout that is delivered. They were built from run B7m's final database and passed their check there (134 port paths of the slow model within 0.01 ps of flat timing). Figures from run B5f on this page (port latencies, tap currents) belong to the previous die and remain estimates for the frozen one.
