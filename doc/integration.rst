@@ -173,7 +173,7 @@ The views are written by ``make views`` from the final database into ``views/`` 
 view                                                   use
 =====================================================  ====================================================================================================
 ``krems_fpf.gds``                                      layout for chip assembly
-``krems_fpf.lef``                                      abstract for the chip floorplan and routing, with VDD and VSS pins on TopMetal1 at the five taps
+``krems_fpf.lef``                                      abstract for the chip floorplan and routing, with VDD and VSS pins on TopMetal1 at the five taps and the antenna areas of each signal pin
 ``krems_fpf_slow.lib``, ``_typ.lib``, ``_fast.lib``    functional-mode timing models for chip timing (setup at slow, hold at fast and slow, typical checks at typ)
 ``krems_fpf.v``                                        netlist for gate-level simulation with the cell and SRAM models of the kit, and for timing of the test modes
 ``krems_fpf_pg.v``                                     netlist with supply connections for chip LVS
@@ -181,6 +181,8 @@ SPEF, one per corner (slow, typ, fast)                 parasitics for timing on 
 SDC, one per mode (func, shift, capture, mbist)        mode constraints, which set the mode by case analysis on the TAP select registers and the shift enable register
 ``krems_fpf_scan.json``                                chain ports, group, length and flops in shift order, with the flops kept off the chains
 =====================================================  ====================================================================================================
+
+Each signal pin of the abstract states the gate area (``ANTENNAGATEAREA``) of the cell inputs and the diffusion area (``ANTENNADIFFAREA``) of the drivers and diodes on its net inside the block, summed from the cells' figures in the kit's cell LEF, so that the chip's antenna check can judge a chip wire into the pin. Every input pin meets one cell input inside the block (a buffer, a hold delay cell or, for the clock pins, the first tree buffers), some with an antenna diode beside it, and every output pin one driver. The metal inside the block between the pin and those cells is not stated (no ``ANTENNAPARTIALMETALAREA``), so a chip check counts only the chip's own wire; the ten pins that the block leaves unconnected (the register port's two low address bits and the protection bits of each channel) have no figures. ``make check-views`` compares the stated areas with the final database's nets and fails on an abstract with one gate area removed.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The mode SDCs name cells inside the block and apply to the netlist, not to the Liberty models. The DRC and LVS of runs B7, B7f and B7m checked the SRAM as a black box. The views of run B7m were built and passed their check (134 port paths of the slow model within 0.01 ps of flat timing).
 

@@ -98,7 +98,70 @@ foreach layer $covered {
 }
 append obstructions "  END\n"
 
-# the tool's file with its obstructions replaced
+# antenna areas at the signal pins
+# A chip's antenna check knows of the block's pins only what the abstract
+# states, and the tool writes nothing: a chip wire into an input pin would be
+# checked against no gate at all. Each signal pin gets the gate area of the
+# cell inputs on its net inside the block and the diffusion area of the
+# drivers and diodes on it, summed from the cells' own figures in the kit's
+# cell LEF. A net with a cell pin that has no figure stops the view.
+set cell_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+set cell_areas [dict create]
+set handle [open $cell_lef]
+set macro {}
+set cell_pin {}
+while {[gets $handle line] >= 0} {
+  if {[regexp {^MACRO\s+(\S+)} $line - macro]} {
+    set cell_pin {}
+  } elseif {[regexp {^  PIN\s+(\S+)} $line - cell_pin]} {
+  } elseif {[regexp {^\s+ANTENNA(GATE|DIFF)AREA\s+([0-9.]+)} $line - kind value]} {
+    set key [list $macro $cell_pin [string tolower $kind]]
+    if {[dict exists $cell_areas $key] && [dict get $cell_areas $key] != $value} {
+      error "$cell_lef: $macro/$cell_pin has two [string tolower $kind] areas"
+    }
+    dict set cell_areas $key $value
+  }
+}
+close $handle
+if {![dict size $cell_areas]} {
+  error "no antenna areas in $cell_lef"
+}
+set pin_antennas [dict create]
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set areas [dict create gate 0.0 diff 0.0]
+  foreach iterm [[$term getNet] getITerms] {
+    set key [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+    set found 0
+    foreach kind {gate diff} {
+      if {[dict exists $cell_areas [list {*}$key $kind]]} {
+        dict set areas $kind [expr {[dict get $areas $kind] + [dict get $cell_areas [list {*}$key $kind]]}]
+        set found 1
+      }
+    }
+    if {!$found} {
+      error "pin [$term getName]: [join $key /] on its net has no antenna area in $cell_lef"
+    }
+  }
+  set lines {}
+  if {[dict get $areas diff] > 0} {
+    append lines [format "    ANTENNADIFFAREA %.4f ;\n" [dict get $areas diff]]
+  }
+  if {[dict get $areas gate] > 0} {
+    append lines "    ANTENNAMODEL OXIDE1 ;\n"
+    append lines [format "    ANTENNAGATEAREA %.4f ;\n" [dict get $areas gate]]
+  }
+  # a pin that the block leaves unconnected (the register port's two low
+  # address bits and protection bits of each channel) reaches no gate and
+  # gets no figure
+  if {$lines ne {}} {
+    dict set pin_antennas [$term getName] $lines
+  }
+}
+
+# the tool's file with its obstructions replaced and the antenna areas added
 set handle [open $raw]
 set text [read $handle]
 close $handle
@@ -106,6 +169,15 @@ if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text span]} {
   error "no obstruction section in $raw"
 }
 set text [string replace $text [expr {[lindex $span 0] + 1}] [lindex $span 1] $obstructions]
+dict for {name lines} $pin_antennas {
+  set start [string first "\n  PIN $name\n" $text]
+  set port [string first "\n    PORT\n" $text $start]
+  set stop [string first "\n  END $name\n" $text $start]
+  if {$start < 0 || $port < 0 || $port > $stop} {
+    error "$raw: no pin $name with a port"
+  }
+  set text [string range $text 0 $port]$lines[string range $text [expr {$port + 1}] end]
+}
 set handle [open $views/krems_fpf.lef w]
 puts -nonewline $handle $text
 close $handle

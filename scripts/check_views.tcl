@@ -85,8 +85,41 @@ switch $step {
       }
     }
 
-    # pins and outline for the abstract
+    # antenna areas of each signal pin's net, from the kit's cell LEF:
+    # input gate area and driver or diode diffusion area, in um2
+    set cell_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+    set cell_areas [dict create]
+    set handle [open $cell_lef]
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^MACRO (\S+)} $line - macro]} {
+        set cell_pin {}
+      }
+      regexp {^  PIN (\S+)} $line - cell_pin
+      if {[regexp {ANTENNA(GATE|DIFF)AREA ([0-9.]+)} $line - kind value]} {
+        dict set cell_areas $macro/$cell_pin $kind $value
+      }
+    }
+    close $handle
     set block [ord::get_db_block]
+    foreach term [$block getBTerms] {
+      if {[$term getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set gate 0.0
+      set diff 0.0
+      foreach iterm [[$term getNet] getITerms] {
+        set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+        if {![dict exists $cell_areas $key]} {
+          error "[$term getName]: $key has no antenna area in $cell_lef"
+        }
+        set figures [dict get $cell_areas $key]
+        set gate [expr {$gate + ([dict exists $figures GATE] ? [dict get $figures GATE] : 0)}]
+        set diff [expr {$diff + ([dict exists $figures DIFF] ? [dict get $figures DIFF] : 0)}]
+      }
+      lappend lines [list antenna [$term getName] $gate $diff]
+    }
+
+    # pins and outline for the abstract
     set die [$block getDieArea]
     lappend lines [list die [$block getDbUnitsPerMicron] [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
     foreach term [$block getBTerms] {
@@ -112,7 +145,8 @@ switch $step {
     set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
     set views $::env(VIEWS_DIR)
     set model [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : "$views/krems_fpf_slow.lib"}]
-    foreach file [list $flat_table $views/krems_fpf.lef $model] {
+    set abstract [expr {[info exists ::env(ABSTRACT_LEF)] ? $::env(ABSTRACT_LEF) : "$views/krems_fpf.lef"}]
+    foreach file [list $flat_table $abstract $model] {
       if {![file exists $file]} {
         error "no file $file"
       }
@@ -123,6 +157,7 @@ switch $step {
     set flat [dict create]
     set empty {}
     set pins [dict create]
+    set antennas [dict create]
     set handle [open $flat_table]
     while {[gets $handle line] >= 0} {
       set fields [split $line \t]
@@ -132,16 +167,17 @@ switch $step {
         none { lappend empty [lindex $fields 1] }
         die { lassign [lrange $fields 1 end] dbu die_x0 die_y0 die_x1 die_y1 }
         pin { dict lappend pins [lindex $fields 1] [lrange $fields 2 end] }
+        antenna { dict set antennas [lindex $fields 1] [lrange $fields 2 3] }
         default { error "$flat_table: unread line: $line" }
       }
     }
     close $handle
-    if {![dict size $flat] || ![llength $clocks] || ![dict size $pins] || ![info exists dbu]} {
+    if {![dict size $flat] || ![llength $clocks] || ![dict size $pins] || ![dict size $antennas] || ![info exists dbu]} {
       error "$flat_table is incomplete"
     }
 
     read_lef $platform/lef/sg13g2_tech.lef
-    read_lef $views/krems_fpf.lef
+    read_lef $abstract
     read_liberty $model
     read_verilog tests/views/krems_fpf_wrapper.v
     link_design krems_fpf_wrapper
@@ -202,6 +238,34 @@ switch $step {
         lappend failures "abstract: $supply has $count pins on TopMetal1, five expected"
       }
     }
+    # antenna areas as stated in the abstract's text, against the layout's
+    set stated [dict create]
+    set handle [open $abstract]
+    set lef_pin {}
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^  PIN (\S+)$} $line - lef_pin]} {
+        dict set stated $lef_pin {0 0}
+      } elseif {[regexp {^  END } $line]} {
+        set lef_pin {}
+      } elseif {[regexp {^    ANTENNA(GATE|DIFF)AREA ([0-9.]+) ;$} $line - kind value] && $lef_pin ne {}} {
+        dict set stated $lef_pin [lreplace [dict get $stated $lef_pin] [expr {$kind eq "DIFF"}] [expr {$kind eq "DIFF"}] $value]
+      } elseif {[regexp {ANTENNA} $line] && ![regexp {^    ANTENNAMODEL OXIDE1 ;$} $line]} {
+        lappend failures "abstract: unread antenna line: $line"
+      }
+    }
+    close $handle
+    set antenna_pins 0
+    dict for {name figures} $antennas {
+      lassign $figures gate diff
+      lassign [expr {[dict exists $stated $name] ? [dict get $stated $name] : {missing missing}}] lef_gate lef_diff
+      if {$lef_gate eq "missing" || abs($lef_gate - $gate) > 0.0005 || abs($lef_diff - $diff) > 0.0005} {
+        lappend failures "abstract: pin $name antenna gate and diffusion areas {$lef_gate $lef_diff} um2, the layout {$gate $diff}"
+      } elseif {$gate > 0 || $diff > 0} {
+        incr antenna_pins
+      }
+    }
+    puts "abstract: antenna areas of $antenna_pins signal pins as the layout's nets"
+
     set area [dict create]
     foreach box [$master getObstructions] {
       set layer [[$box getTechLayer] getName]
@@ -298,7 +362,7 @@ switch $step {
       puts "VIEWS FAIL: [llength $failures] problems, $compared port paths compared, tolerance [expr {1000 * $tolerance}] ps"
       exit 1
     }
-    puts [format "VIEWS PASS: %d port paths within %.0f ps (largest difference %.2f ps), abstract pins and obstructions as the layout" \
+    puts [format "VIEWS PASS: %d port paths within %.0f ps (largest difference %.2f ps), abstract pins, antenna areas and obstructions as the layout" \
       $compared [expr {1000 * $tolerance}] [expr {1000 * $largest}]]
   }
 

@@ -47,7 +47,8 @@ if [ "$selftest" = 0 ]; then
   exit 1
 fi
 
-# self-test: one setup arc of the worst port 0.5 ns later
+# self-test 1: one setup arc of the worst port 0.5 ns later
+failed=0
 damaged=$VIEWS_CHECK_DIR/krems_fpf_slow_damaged.lib
 rm -f "$damaged"
 CHECK_STEP=damage MODEL_SOURCE=$VIEWS_DIR/krems_fpf_slow.lib MODEL_LIB=$damaged \
@@ -64,8 +65,30 @@ if [ "$status" != 0 ] && grep -q "^VIEWS FAIL" "$VIEWS_CHECK_DIR/selftest.log" \
   && grep -qF "FAIL $port: required" "$VIEWS_CHECK_DIR/selftest.log"; then
   grep -F "FAIL $port:" "$VIEWS_CHECK_DIR/selftest.log"
   echo "self-test: the check failed on $port with its setup arc 0.5 ns later, as it must"
-  exit 0
+else
+  grep "^FAIL\|^VIEWS" "$VIEWS_CHECK_DIR/selftest.log"
+  echo "self-test: the check did not fail on $port with its setup arc 0.5 ns later"
+  failed=1
 fi
-grep "^FAIL\|^VIEWS" "$VIEWS_CHECK_DIR/selftest.log"
-echo "self-test: the check did not fail on $port with its setup arc 0.5 ns later"
-exit 1
+
+# self-test 2: the abstract without the gate area of its first input pin
+lef=$VIEWS_DIR/krems_fpf.lef
+damaged_lef=$VIEWS_CHECK_DIR/krems_fpf_damaged.lef
+pin=$(awk '/^  PIN /{p=$2} /^    ANTENNAGATEAREA /{print p; exit}' "$lef")
+if [ -z "$pin" ]; then
+  echo "self-test: the abstract has no gate area to remove"
+  exit 1
+fi
+awk '!done && /^    ANTENNAGATEAREA /{done=1; next} {print}' "$lef" > "$damaged_lef"
+CHECK_STEP=model ABSTRACT_LEF=$damaged_lef $openroad scripts/check_views.tcl > "$VIEWS_CHECK_DIR/selftest_lef.log" 2>&1
+status=$?
+if [ "$status" != 0 ] && grep -q "^VIEWS FAIL" "$VIEWS_CHECK_DIR/selftest_lef.log" \
+  && grep -qF "FAIL abstract: pin $pin antenna" "$VIEWS_CHECK_DIR/selftest_lef.log"; then
+  grep -F "FAIL abstract: pin $pin antenna" "$VIEWS_CHECK_DIR/selftest_lef.log"
+  echo "self-test: the check failed on $pin without its antenna gate area, as it must"
+else
+  grep "^FAIL\|^VIEWS" "$VIEWS_CHECK_DIR/selftest_lef.log"
+  echo "self-test: the check did not fail on $pin without its antenna gate area"
+  failed=1
+fi
+exit $failed
