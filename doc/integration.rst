@@ -191,9 +191,9 @@ Open items
 
 Run B7m, B7's layout on the frozen outline after seven rounds of the ECO stage, is the layout that these notes describe. Both of its sign-off runs, func and shift, passed every check (``SIGNOFF PASS``). Setup at slow is met by +0.046 ns in func, capture and mbist and by +0.123 ns in shift; hold is met in every mode at every corner (+0.038 ns worst, capture at fast); skew within each shift group is at most 0.534 ns at slow; no register clock pin is over 150 ps at typical; and memory edges, net capacitance, slew and fanout are within their limits. What stays open:
 
-Run C1, the layout of a clean ``make signoff`` with the same flow, also signs off: its func run in that ``make signoff`` passed every check except the comparison of its figures with the record (which held B7m's), and its shift ``--record`` run passed every check, with setup at slow met by +0.026 ns in func, capture and mbist, hold by +0.060 ns (fast), skew within each shift group at most 0.538 ns at slow, and the same outline, pins and taps. That ``make signoff`` built the views from C1's final database, and they passed their check there.
+Run C1, the layout of a clean ``make signoff`` with the same flow (the same outline, pins and taps), also signs off: ``signoff run --record`` gave ``SIGNOFF PASS`` for its func and shift variants, with setup at slow met by +0.026 ns in func, capture and mbist and +0.106 ns in shift, hold by +0.060 ns (fast), and skew within each shift group at most 0.538 ns at slow. Its ``make signoff`` built the views from C1's final database, and they passed their check there (134 port paths, 232 pins with antenna areas). Run C1R, a clean ``make signoff`` of commit 5f46f58 on a new machine, repeated C1's figures at every stage through the final stage.
 
-- The block is not released: the release takes a ``make signoff`` of a commit that holds C1's record and the release check on it, and neither has run.
+- The block is not released: the release takes one clean ``make signoff`` of the release commit that runs to its end, and the release check on it. A clean ``make signoff`` takes about 7 hours, more than a session, and neither has been completed.
 - DRC ran the main decks of the kit only, and the extra rules and density were not checked.
 
 The views on this page are built by ``make views`` from the final database of the layout that is delivered. They were built from run B7m's final database and passed their check there (134 port paths of the slow model within 0.01 ps of flat timing). Figures from run B5f on this page (port latencies, tap currents) belong to the previous die and remain estimates for the frozen one.

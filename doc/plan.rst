@@ -342,7 +342,7 @@ Signals use Metal1 to Metal5, with no signal over an SRAM, so Metal5 over the ma
 Layout as built
 ~~~~~~~~~~~~~~~
 
-Run B7 is the first layout on the frozen outline (runs record, B7), and run B7m is B7 with the clock fixes and seven rounds of the ECO stage on its routed database (runs records, B7f and B7h to B7m). The sizes below are B7's, the clock figures B7m's, from ``make check-skew`` on B7m's final database, which times it with the parasitics that the check extracts (the kit's one set of extraction rules at every corner).
+Run C1 is the layout of a clean ``make signoff`` of the committed flow: every stage from synthesis, the ECO stage in five working rounds on the routed database, and sign-off of both variants (runs records, The clean run's ECO rounds and C1's sign-off runs). Run C1R, a clean ``make signoff`` of commit 5f46f58 on a new machine, repeated C1's figures at every stage. The sizes below come from C1R's stage logs and C1's sign-off, the clock figures from ``make check-skew`` on C1R's final database, which times it with the parasitics that the check extracts (the kit's one set of extraction rules at every corner); on C1 the same check gave the same skew in every group.
 
 .. image:: ../runs/routed.png
    :width: 700
@@ -351,13 +351,13 @@ Run B7 is the first layout on the frozen outline (runs record, B7), and run B7m 
    :header-rows: 1
 
    * - size
-     - B7
+     - C1
    * - die, core
      - 5,004.48 x 1,251.18 um, 4,984.32 x 1,228.50 um
-   * - standard-cell area, placed / final
-     - 2.42 / 2.70 mm2 (3.65 mm2 with the memories, 60% of the core)
+   * - cell area with the memories, placed / final
+     - 3.37 mm2 (55% of the core) / 3.68 mm2 (60%); standard cells 2.73 mm2 at sign-off
    * - routing
-     - Metal2 to Metal5, 9.09 m of wire and 1,355,871 vias after detailed routing
+     - Metal2 to Metal5, 9.12 m of wire and 1,368,834 vias after the last ECO round
    * - scan
      - 16 chains of 702 or 703 flops, 2,809 to 2,811 flops a shift group
 
@@ -373,23 +373,23 @@ The core tree is rooted at the ``clk`` pin in the south corridor. The clock root
      - fast (ns)
    * - ``clk``
      - 11,257
-     - 0.34 / 3.24 / 3.59
-     - 0.22 / 2.13 / 2.35
-     - 0.15 / 1.50 / 1.65
+     - 0.39 / 3.28 / 3.73
+     - 0.26 / 2.15 / 2.44
+     - 0.17 / 1.51 / 1.71
    * - ``reg_clk``
      - 224
-     - 3.32 / 3.51 / 3.65
-     - 2.14 / 2.27 / 2.34
-     - 1.48 / 1.58 / 1.63
+     - 3.39 / 3.50 / 3.75
+     - 2.20 / 2.26 / 2.42
+     - 1.53 / 1.58 / 1.68
    * - ``tck``
      - 61
-     - 1.33 / 1.41 / 1.46
-     - 0.92 / 0.97 / 1.01
-     - 0.69 / 0.72 / 0.75
+     - 1.40 / 1.47 / 1.53
+     - 0.98 / 1.03 / 1.06
+     - 0.73 / 0.77 / 0.79
 
-The registers at 0.34 ns are the clock root's own. Skew within the shift groups (0 to 3) is 0.505, 0.392, 0.519 and 0.534 ns at slow, 0.324, 0.244, 0.309 and 0.297 ns at typical, and 0.223, 0.167, 0.194 and 0.196 ns at fast, all within the 0.6 ns limit (B7f, before the useful skew of the later rounds: 0.499, 0.394, 0.408 and 0.507 ns at slow). On B7, groups 0 and 3 had missed it at slow (0.795 and 0.648 ns) through a few flops behind leaf trim cells placed far from them (a memory wrapper's ``half_q`` flop at 3.94 ns behind two 440 um legs; four lane-1 flops behind 1.4 mm of wire, also over the clock-pin slew limit); the ECO moves such cells to their loads. Its useful skew delays the clocks of registers within 0.1 ns of a setup miss by one buffer each (0.117 ns at slow, measured on B7i), to no later than their group's latest clock or 0.55 ns after its earliest, whichever is later; B7m's seventh round delayed 42 registers so.
+The registers at 0.39 ns are the clock root's own. Skew within the shift groups (0 to 3) is 0.511, 0.471, 0.538 and 0.514 ns at slow, 0.324, 0.306, 0.334 and 0.336 ns at typical, and 0.241, 0.202, 0.216 and 0.232 ns at fast, all within the 0.6 ns limit. The ECO moves leaf trim cells that lie far from their flops to their loads (on B7, before that move, groups 0 and 3 had missed the limit at slow through a few flops behind such cells). Its useful skew delays the clocks of registers within 0.1 ns of a setup miss by one buffer each (0.117 ns at slow, measured on B7i), to no later than their group's latest clock or 0.55 ns after its earliest, whichever is later.
 
-With a mean insertion of 3.24 ns at slow, the 5% derate costs about 0.33 ns of the 8.51 ns period on a path between two registers whose clocks part at the root (late launch and early capture over some 3.3 ns of tree each), against the 0.25 ns of setup uncertainty. The tree's structure limits that share where it matters most. Paths inside a lane, which carry the worst setup slack, share the tree down to the lane's own gate, because each lane lies in one placement region with its own branch, so their uncommon part and the derate on it are shorter. The memory clocks come off the same group trees as their wrapper flops. Paths that cross the block, such as the line-bank reads from the wrappers to the window and the column bus to the lanes, part at the root and carry the full derate.
+With a mean insertion of 3.28 ns at slow, the 5% derate costs about 0.33 ns of the 8.51 ns period on a path between two registers whose clocks part at the root (late launch and early capture over some 3.3 ns of tree each), against the 0.25 ns of setup uncertainty. The tree's structure limits that share where it matters most. Paths inside a lane, which carry the worst setup slack, share the tree down to the lane's own gate, because each lane lies in one placement region with its own branch, so their uncommon part and the derate on it are shorter: on a lane 2 solver path of trial T1's routed database, OpenSTA gave 0.28 ns of clock reconvergence pessimism back (``runs/t1_worst_path.txt``). The memory clocks come off the same group trees as their wrapper flops. Paths that cross the block, such as the line-bank reads from the wrappers to the window and the column bus to the lanes, part at the root and carry the full derate.
 
 Static IR drop
 ~~~~~~~~~~~~~~
