@@ -53,10 +53,13 @@ sdc = ["constraints/mbist.sdc"]
 # scan ports stand in the rtl with outputs tied low and are stitched at scan insertion;
 # the scan enables come from a register, so functional mode holds them at its value
 [[inserted]]
-# The four gate-enable pins (names of the frozen netlist) are the shift
-# enable register's only loads besides the scan enables. test_mode holds the
-# register at 0 in functional mode, and hold takes no register output.
-hold = { scan_en = 0, "*/SCE" = 0, "_4659_/B1" = 0, "_4660_/B1" = 0, "_4662_/B1" = 0, "_4663_/B1" = 0 }
+# The four gate-enable pins are the shift enable register's only loads
+# besides the scan enables; their instance names are those of the present
+# RTL's synthesized netlist (the B1 pins that u_clocking.shift_enable drives
+# through one buffer in synth.v), and change when the RTL's synthesis does.
+# test_mode holds the register at 0 in functional mode, and hold takes no
+# register output.
+hold = { scan_en = 0, "*/SCE" = 0, "_5680_/B1" = 0, "_5681_/B1" = 0, "_5683_/B1" = 0, "_5684_/B1" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the rtl ties scan_out low"
