@@ -1,5 +1,5 @@
 # clock tree fixes on the routed block
-# Sourced by the ECO stage. Both procedures change only placement and
+# Sourced by the ECO stage. Its procedures change only placement and
 # connectivity; the ECO then legalizes the cells that moved or were added and
 # routes their nets again.
 
@@ -75,6 +75,79 @@ namespace eval clock_eco {
       }
     }
     return [dict size $moved]
+  }
+
+  # A register clock pin on a tree net that drives leaf buffers sees that
+  # net's long edge, and a driver already at sg13g2_buf_16 has no larger size:
+  # on C2, lane 1's pass_two[7] hung on a level-5 net of group 3 beside five
+  # leaf buffers, 183.55 ps at the typical corner at sign-off (150 ps allowed).
+  # Each register clock pin over the slew limit at the corner whose driver
+  # is not in the list of sizes moves to the nearest buffer on the same net
+  # whose output clocks registers, one buffer later, as the registers around
+  # it are. The pins are read first, and moved after.
+  proc move_to_leaves {corner limit sizable} {
+    set block [ord::get_db_block]
+    set slow {}
+    foreach pin [sta::all_registers -clock_pins] {
+      if {[get_property $pin slew_max] <= $limit} {
+        continue
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1 || [dict exists $sizable [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} {
+        lappend slow [list $iterm [format %.3f [get_property $pin slew_max]]]
+      }
+    }
+    set moved 0
+    foreach entry $slow {
+      lassign $entry iterm slew
+      set net [$iterm getNet]
+      lassign [[$iterm getInst] getLocation] px py
+      set best {}
+      set best_distance {}
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set clocks_registers 0
+        foreach leaf [[$output getNet] getITerms] {
+          if {[[$leaf getMTerm] getName] eq "CLK"} {
+            set clocks_registers 1
+            break
+          }
+        }
+        if {!$clocks_registers} {
+          continue
+        }
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $px) + abs($by - $py)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best [$output getNet]
+          set best_distance $distance
+        }
+      }
+      if {$best eq {}} {
+        puts "clock pin: [[$iterm getInst] getName] at $slew ns on [$net getName], no leaf buffer on its net"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "clock pin: %s at %s ns moved from %s to %s, %.0f um away" [[$iterm getInst] getName] $slew \
+        [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+      incr moved
+    }
+    return $moved
   }
 
   # The kit's fanout limit of 8 holds for the tree too, and the tree builder

@@ -16,21 +16,33 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $build/$eco_in.spef > $build/${eco_in}_$corner.spef
   read_spef -corner $corner $build/${eco_in}_$corner.spef
 }
+# The port constraints take their reference register from the clock arrivals
+# when the SDC is read (at_mean_arrival of sign-off's SDC helper), so they are
+# read again on the propagated clocks and the parasitics, as the final stage
+# and sign-off read them. Read only before them, C2's third round found its
+# input at +0.023 ns where the final stage and sign-off found -0.046 ns, on
+# out_ready to u_egress.out_amplitude[2].
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
 report_corners "before the ECO"
 
-# A round whose input already meets setup and hold at both corners keeps it
-# unchanged: a further round would only reroute nets that need nothing. The
-# electrical limits are left to the rounds before it and to sign-off: OpenSTA's
-# own counts here are not sign-off's (on B7g, 79 slew and 6 capacitance misses
-# against the ECO's limits where sign-off's electrical check passed), and its
-# fanout count crashed (signal 11 in CheckFanouts).
+# A round whose input already meets setup and hold at both corners, with no
+# signal net over the fanout limit, keeps it unchanged: a further round would
+# only reroute nets that need nothing. Slew and capacitance are left to the
+# rounds before it and to sign-off: OpenSTA's own counts here are not
+# sign-off's (on B7g, 79 slew and 6 capacitance misses against the ECO's
+# limits where sign-off's electrical check passed). The fanout count is the
+# database's (net_eco::over_fanout); OpenSTA's crashed (signal 11 in
+# CheckFanouts).
 set worst {}
 foreach corner {slow fast} {
   foreach side {max min} {
     lappend worst [sta::worst_slack_scene [sta::find_scene $corner] $side]
   }
 }
-if {[tcl::mathfunc::min {*}$worst] >= 0.0} {
+set over_fanout [llength [net_eco::over_fanout 8]]
+puts "before the ECO: $over_fanout signal nets over a fanout of 8"
+if {[tcl::mathfunc::min {*}$worst] >= 0.0 && $over_fanout == 0} {
   puts "ECO: the input meets setup and hold at both corners; the round keeps it unchanged"
   write_db $build/$eco_out.odb
   exit
@@ -105,6 +117,7 @@ foreach name [dict keys $slow_leaves] {
   }
 }
 puts "clock leaf drivers sized up: $clock_sizes"
+puts "clock pins moved to leaf buffers: [clock_eco::move_to_leaves slow 0.19 $larger]"
 
 # clock cells away from their loads, and tree buffers over the fanout limit
 puts "leaf trim cells moved to their loads: [clock_eco::place_trim_cells 100]"
@@ -169,6 +182,8 @@ clock_eco::delay_capture_clocks slow 3 0.15 0.55 $setup_target
 # database met hold at sign-off by 0.2 ps (fast corner, scan_in[1]).
 repair_timing -hold -hold_margin 0.06
 net_eco::buffer_far_loads $far_loads
+# last, so that no repair move above undoes it
+puts "fanout: [net_eco::split_fanout 8] nets split"
 
 # Only new, resized and moved cells move in legalization.
 set locked {}

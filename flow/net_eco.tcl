@@ -129,4 +129,84 @@ namespace eval net_eco {
     puts "far loads: $buffered nets buffered"
     return $buffered
   }
+
+  # Signal nets over the fanout limit
+  # The kit's Liberty allows a fanout of 8, and sign-off counts every input
+  # pin but antenna diodes. The slew repair's fanout moves fail on extracted
+  # parasitics as its other buffer moves do (RSZ-0075), and the setup repair
+  # at global route may remove a buffer: C2's final database had lane 2's
+  # low_multiples[157] register driving eight gates and the next scan flop's
+  # SCD (9 loads, a miss in sign-off's electrical check). The count is taken from the database, not from
+  # OpenSTA's fanout check, which crashed in the ECO (signal 11 in
+  # CheckFanouts). Each entry is the net's name and its load pins.
+  proc over_fanout {max_fanout} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL RESET SCAN}} {
+        continue
+      }
+      set driven 0
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          # tie cells' nets are constants, which the check leaves out
+          if {[string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} {
+            break
+          }
+          set driven 1
+        } elseif {![string match "*antenna*" [[[$iterm getInst] getMaster] getName]]} {
+          lappend loads $iterm
+        }
+      }
+      if {$driven && [llength $loads] > $max_fanout} {
+        lappend found [list [$net getName] $loads]
+      }
+    }
+    return $found
+  }
+
+  # Each net over the limit keeps the loads with the least setup slack, and
+  # the others move behind sg13g2_buf_4 buffers of at most max_fanout loads
+  # each, placed at the centre of their loads, so that the driver keeps at
+  # most max_fanout pins. The ECO then legalizes the buffers and routes the
+  # nets again.
+  proc split_fanout {max_fanout} {
+    set split 0
+    foreach entry [over_fanout $max_fanout] {
+      lassign $entry db_name iterms
+      set ranked {}
+      foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+        set slack [get_property $pin slack_max]
+        lappend ranked [list $slack $pin {*}[centre $inst]]
+      }
+      set ranked [lsort -real -index 0 $ranked]
+      set net_name [get_full_name [get_nets -of_objects [lindex $ranked 0 1]]]
+      set count [llength $ranked]
+      # the fewest buffers k with (max_fanout - k) kept loads
+      for {set buffers 1} {$buffers < $max_fanout} {incr buffers} {
+        set keep [expr {$max_fanout - $buffers}]
+        if {($count - $keep + $max_fanout - 1) / $max_fanout <= $buffers} {
+          break
+        }
+      }
+      set moved [lrange $ranked $keep end]
+      for {set first 0} {$first < [llength $moved]} {incr first $max_fanout} {
+        set group [lrange $moved $first [expr {$first + $max_fanout - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 3}]] / [llength $group]}]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set cell_name [clock_eco::free_name fanout_split]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins [lmap load $group {lindex $load 1}] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name $cell_name -net_name ${cell_name}_net
+      }
+      puts [format "fanout: %s drove %d loads; the %d with the most slack (%.3f ns least) moved behind %d buffers" \
+        $net_name $count [llength $moved] [lindex $moved 0 0] $buffers]
+      incr split
+    }
+    return $split
+  }
 }
