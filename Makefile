@@ -159,6 +159,10 @@ include flow/views.mk
 # run beside the func variant, one after the other, into their own log: on
 # B7m the two together used 30.3 GB at most.
 SIGNOFF_JOBS ?= 4
+# extra arguments of both variants' runs, such as --record after a change that
+# moves the main figures (sign-off's record check compares them with
+# runs/signoff.csv)
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = check-scan-balance check-skew flush bist-netlist equiv fourstate test-scan test-skew \
   check-floorplan test-floorplan views check-views
 signoff: final
@@ -167,9 +171,9 @@ signoff: final
 	( failed=0; for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || { echo "CHECK FAILED: $$check"; failed=1; }; \
 	  done; exit $$failed ) > $(BUILD)/logs/signoff_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/krems_fpf-func || status=1; \
+	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/krems_fpf-func || status=1; \
 	wait $$checks || status=1; \
 	grep "CHECK FAILED\|PASS\|FAIL" $(BUILD)/logs/signoff_checks.log; \
-	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -D variant=shift -D power_run=test=shift -j $(SIGNOFF_JOBS) \
+	signoff run signoff/krems_fpf.toml -D layout=$(BUILD) -D variant=shift -D power_run=test=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out build/signoff/krems_fpf-shift || status=1; \
 	exit $$status
