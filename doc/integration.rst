@@ -184,16 +184,14 @@ SDC, one per mode (func, shift, capture, mbist)        mode constraints, which s
 
 Each signal pin of the abstract states the gate area (``ANTENNAGATEAREA``) of the cell inputs and the diffusion area (``ANTENNADIFFAREA``) of the drivers and diodes on its net inside the block, summed from the cells' figures in the kit's cell LEF, so that the chip's antenna check can judge a chip wire into the pin. Every input pin meets one cell input inside the block (a buffer, a hold delay cell or, for the clock pins, the first tree buffers), some with an antenna diode beside it, and every output pin one driver. The metal inside the block between the pin and those cells is not stated (no ``ANTENNAPARTIALMETALAREA``), so a chip check counts only the chip's own wire; the ten pins that the block leaves unconnected (the register port's two low address bits and the protection bits of each channel) have no figures. ``make check-views`` compares the stated areas with the final database's nets and fails on an abstract with one gate area removed.
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The mode SDCs name cells inside the block and apply to the netlist, not to the Liberty models. The DRC and LVS of runs B7, B7f and B7m checked the SRAM as a black box. The views of run B7m were built and passed their check (134 port paths of the slow model within 0.01 ps of flat timing).
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The mode SDCs name cells inside the block and apply to the netlist, not to the Liberty models. The DRC and LVS of sign-off check the SRAM as a black box.
 
 Open items
 ----------
 
-Run B7m, B7's layout on the frozen outline after seven rounds of the ECO stage, is the layout that these notes describe. Both of its sign-off runs, func and shift, passed every check (``SIGNOFF PASS``). Setup at slow is met by +0.046 ns in func, capture and mbist and by +0.123 ns in shift; hold is met in every mode at every corner (+0.038 ns worst, capture at fast); skew within each shift group is at most 0.534 ns at slow; no register clock pin is over 150 ps at typical; and memory edges, net capacitance, slew and fanout are within their limits. What stays open:
+Run C2, the layout of the present RTL on the frozen outline, is the layout that these notes describe. Its func sign-off passed every check but size (``SIGNOFF OPEN``, size being on the pending list): setup at slow is met by +0.086 ns in func, capture and mbist; hold is met in every mode at every corner (+0.054 ns worst, at fast); skew within each shift group is at most 0.545 ns at slow; no register clock pin is over 150 ps at typical (109.7 ps worst); and memory edges, net capacitance, slew and fanout are within their limits. Its ``make signoff`` built the views from C2's final database, and they passed their check there (134 port paths of the slow model within 0.01 ps of flat timing). What stays open:
 
-Run C1, the layout of a clean ``make signoff`` with the same flow (the same outline, pins and taps), also signs off: ``signoff run --record`` gave ``SIGNOFF PASS`` for its func and shift variants, with setup at slow met by +0.026 ns in func, capture and mbist and +0.106 ns in shift, hold by +0.060 ns (fast), and skew within each shift group at most 0.538 ns at slow. Its ``make signoff`` built the views from C1's final database, and they passed their check there (134 port paths, 232 pins with antenna areas). Run C1R, a clean ``make signoff`` of commit 5f46f58 on a new machine, repeated C1's figures at every stage through the final stage.
-
-- The block is not released: the release takes one clean ``make signoff`` of the release commit that runs to its end, and the release check on it. A clean ``make signoff`` takes about 7 hours, more than a session, and neither has been completed.
+- The block misses the size target of about 32,000 cells (171,636 synthesized, buffers and ties aside), so sign-off is ``SIGNOFF OPEN``, not ``SIGNOFF PASS``, and the block is not released: the release check allows nothing open.
 - DRC ran the main decks of the kit only, and the extra rules and density were not checked.
 
-The views on this page are built by ``make views`` from the final database of the layout that is delivered. They were built from run B7m's final database and passed their check there (134 port paths of the slow model within 0.01 ps of flat timing). Figures from run B5f on this page (port latencies, tap currents) belong to the previous die and remain estimates for the frozen one.
+The views on this page are built by ``make views`` from the final database of the layout that is delivered, C2's. Figures from run B5f on this page (port latencies, tap currents) belong to the previous die and remain estimates for the frozen one.

@@ -342,7 +342,7 @@ Signals use Metal1 to Metal5, with no signal over an SRAM, so Metal5 over the ma
 Layout as built
 ~~~~~~~~~~~~~~~
 
-This section describes C1, the last signed-off layout, which is of the RTL before the repairs of commits eef37b3 and 50a2aee; C2, the layout of the repaired RTL, has no final database yet (runs record, Run C2). Run C1 is the layout of a clean ``make signoff`` of the committed flow: every stage from synthesis, the ECO stage in five working rounds on the routed database, and sign-off of both variants (runs records, The clean run's ECO rounds and C1's sign-off runs). Run C1R, a clean ``make signoff`` of commit 5f46f58 on a new machine, repeated C1's figures at every stage. The sizes below come from C1R's stage logs and C1's sign-off, the clock figures from ``make check-skew`` on C1R's final database, which times it with the parasitics that the check extracts (the kit's one set of extraction rules at every corner); on C1 the same check gave the same skew in every group.
+This section describes C2, the layout of the present RTL: ``make signoff`` of the committed flow, every stage from synthesis, the ECO stage in two working rounds on the routed database, and sign-off of both variants (runs record, Run C2, and C2's first sign-off). The sizes below come from C2's stage logs and its func sign-off, the clock figures from ``make check-skew`` on C2's final database, which times it with the extraction that the check makes, its capacitance read 1.12 times at slow and 0.88 times at fast as sign-off reads it.
 
 .. image:: ../runs/routed.png
    :width: 700
@@ -351,15 +351,15 @@ This section describes C1, the last signed-off layout, which is of the RTL befor
    :header-rows: 1
 
    * - size
-     - C1
+     - C2
    * - die, core
      - 5,004.48 x 1,251.18 um, 4,984.32 x 1,228.50 um
    * - cell area with the memories, placed / final
-     - 3.37 mm2 (55% of the core) / 3.68 mm2 (60%); standard cells 2.73 mm2 at sign-off
+     - 3.41 mm2 (56% of the core) / 3.73 mm2 (61%); standard cells 2.78 mm2 at sign-off
    * - routing
-     - Metal2 to Metal5, 9.12 m of wire and 1,368,834 vias after the last ECO round
+     - Metal2 to Metal5, 9.34 m of wire and 1,388,185 vias after the last ECO round
    * - scan
-     - 16 chains of 702 or 703 flops, 2,809 to 2,811 flops a shift group
+     - 16 chains of 716 or 717 flops, 2,864 or 2,865 flops a shift group
 
 The core tree is rooted at the ``clk`` pin in the south corridor. The clock root (the four group gates, the phase counter and the core reset synchronizer) stands beside the pin, so two registers of different groups share only the first 0.4 ns of the tree at the slow corner. Below each group gate the tree is built and trimmed per group, and each functional gate (a lane's fit and store gates, the window, egress and gather gates) hangs a branch of its own, balanced to the rest of the group by delay cells at its root.
 
@@ -372,24 +372,24 @@ The core tree is rooted at the ``clk`` pin in the south corridor. The clock root
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 11,257
-     - 0.39 / 3.28 / 3.73
-     - 0.26 / 2.15 / 2.44
-     - 0.17 / 1.51 / 1.71
+     - 11,474
+     - 0.53 / 3.45 / 3.90
+     - 0.33 / 2.20 / 2.50
+     - 0.21 / 1.50 / 1.70
    * - ``reg_clk``
-     - 224
-     - 3.39 / 3.50 / 3.75
-     - 2.20 / 2.26 / 2.42
-     - 1.53 / 1.58 / 1.68
+     - 225
+     - 3.49 / 3.54 / 3.64
+     - 2.21 / 2.24 / 2.30
+     - 1.49 / 1.52 / 1.56
    * - ``tck``
      - 61
-     - 1.40 / 1.47 / 1.53
-     - 0.98 / 1.03 / 1.06
-     - 0.73 / 0.77 / 0.79
+     - 1.37 / 1.43 / 1.44
+     - 0.90 / 0.94 / 0.95
+     - 0.62 / 0.65 / 0.66
 
-The registers at 0.39 ns are the clock root's own. Skew within the shift groups (0 to 3) is 0.511, 0.471, 0.538 and 0.514 ns at slow, 0.324, 0.306, 0.334 and 0.336 ns at typical, and 0.241, 0.202, 0.216 and 0.232 ns at fast, all within the 0.6 ns limit. The ECO moves leaf trim cells that lie far from their flops to their loads (on B7, before that move, groups 0 and 3 had missed the limit at slow through a few flops behind such cells). Its useful skew delays the clocks of registers within 0.1 ns of a setup miss by one buffer each (0.117 ns at slow, measured on B7i), to no later than their group's latest clock or 0.55 ns after its earliest, whichever is later.
+The registers at 0.53 ns are the clock root's own. Skew within the shift groups (0 to 3) is 0.506, 0.444, 0.545 and 0.477 ns at slow, 0.314, 0.273, 0.327 and 0.279 ns at typical, and 0.223, 0.188, 0.221 and 0.198 ns at fast, all within the 0.6 ns limit. The ECO moves leaf trim cells that lie far from their flops to their loads (on B7, before that move, groups 0 and 3 had missed the limit at slow through a few flops behind such cells). Its useful skew delays the clocks of registers within 0.1 ns of a setup miss by one buffer each (0.117 ns at slow, measured on B7i), to no later than their group's latest clock or 0.55 ns after its earliest, whichever is later. A register clock pin over 0.19 ns at slow whose driver cannot be sized up, which the tree builder leaves on an upper tree net, moves to the nearest leaf buffer of that net (C2: lane 1's ``pass_two[7]``, 183.55 ps at typical before the move).
 
-With a mean insertion of 3.28 ns at slow, the 5% derate costs about 0.33 ns of the 8.51 ns period on a path between two registers whose clocks part at the root (late launch and early capture over some 3.3 ns of tree each), against the 0.25 ns of setup uncertainty. The tree's structure limits that share where it matters most. Paths inside a lane, which carry the worst setup slack, share the tree down to the lane's own gate, because each lane lies in one placement region with its own branch, so their uncommon part and the derate on it are shorter: on a lane 2 solver path of trial T1's routed database, OpenSTA gave 0.28 ns of clock reconvergence pessimism back (``runs/t1_worst_path.txt``). The memory clocks come off the same group trees as their wrapper flops. Paths that cross the block, such as the line-bank reads from the wrappers to the window and the column bus to the lanes, part at the root and carry the full derate.
+With a mean insertion of 3.45 ns at slow, the 5% derate costs about 0.35 ns of the 8.51 ns period on a path between two registers whose clocks part at the root (late launch and early capture over some 3.3 ns of tree each), against the 0.25 ns of setup uncertainty. The tree's structure limits that share where it matters most. Paths inside a lane, which carry the worst setup slack, share the tree down to the lane's own gate, because each lane lies in one placement region with its own branch, so their uncommon part and the derate on it are shorter: on a lane 2 solver path of trial T1's routed database, OpenSTA gave 0.28 ns of clock reconvergence pessimism back (``runs/t1_worst_path.txt``). The memory clocks come off the same group trees as their wrapper flops. Paths that cross the block, such as the line-bank reads from the wrappers to the window and the column bus to the lanes, part at the root and carry the full derate.
 
 Static IR drop
 ~~~~~~~~~~~~~~
