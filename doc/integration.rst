@@ -189,7 +189,7 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -
 Open items
 ----------
 
-Run C2, the layout of the present RTL on the frozen outline, is the layout that these notes describe. Its func sign-off passed every check but size (``SIGNOFF OPEN``, size being on the pending list): setup at slow is met by +0.086 ns in func, capture and mbist; hold is met in every mode at every corner (+0.054 ns worst, at fast); skew within each shift group is at most 0.545 ns at slow; no register clock pin is over 150 ps at typical (109.7 ps worst); and memory edges, net capacitance, slew and fanout are within their limits. Its ``make signoff`` built the views from C2's final database, and they passed their check there (134 port paths of the slow model within 0.01 ps of flat timing). What stays open:
+Run C2, the layout of the present RTL on the frozen outline, is the layout that these notes describe. Both its sign-off runs, func and shift, passed every check but size (``SIGNOFF OPEN``, size being on the pending list): setup at slow is met by +0.086 ns in func, capture and mbist and by +0.278 ns in shift; hold is met in every mode at every corner (+0.054 ns worst, at fast); skew within each shift group is at most 0.545 ns at slow; no register clock pin is over 150 ps at typical (109.7 ps worst); and memory edges, net capacitance, slew and fanout are within their limits. Its ``make signoff`` built the views from C2's final database, and they passed their check there (134 port paths of the slow model within 0.01 ps of flat timing). What stays open:
 
 - The block misses the size target of about 32,000 cells (171,636 synthesized, buffers and ties aside), so sign-off is ``SIGNOFF OPEN``, not ``SIGNOFF PASS``, and the block is not released: the release check allows nothing open.
 - DRC ran the main decks of the kit only, and the extra rules and density were not checked.

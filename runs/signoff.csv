@@ -20,18 +20,18 @@ krems_fpf-func,wire_length_um,9.34038e+06
 krems_fpf-shift,bench_cycles_per_pixel,11
 krems_fpf-shift,bench_power_end_ns,4399.7
 krems_fpf-shift,bench_power_start_ns,995.7
-krems_fpf-shift,cell_area_um2,2.72544e+06
+krems_fpf-shift,cell_area_um2,2.77691e+06
 krems_fpf-shift,core_area_um2,6.12324e+06
 krems_fpf-shift,die_area_um2,6.26151e+06
-krems_fpf-shift,excepted_endpoints,5452
+krems_fpf-shift,excepted_endpoints,5654
 krems_fpf-shift,exceptions,31
-krems_fpf-shift,hold_slack_ns,0.060139
+krems_fpf-shift,hold_slack_ns,0.054223
 krems_fpf-shift,max_delays_ns,33.51
 krems_fpf-shift,multicycles,3
 krems_fpf-shift,period_ns,8.51
 krems_fpf-shift,pixel_rate_mpix_s,10.6826
-krems_fpf-shift,power_mw,49.1315
-krems_fpf-shift,setup_slack_ns,0.026298
-krems_fpf-shift,synth_cells,179787
-krems_fpf-shift,timed_endpoints,113653
-krems_fpf-shift,wire_length_um,9.11786e+06
+krems_fpf-shift,power_mw,50.4841
+krems_fpf-shift,setup_slack_ns,0.086441
+krems_fpf-shift,synth_cells,182020
+krems_fpf-shift,timed_endpoints,115794
+krems_fpf-shift,wire_length_um,9.34038e+06
